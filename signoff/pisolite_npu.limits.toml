@@ -1,0 +1,105 @@
+# Pisolite-NPU sign-off limits, from the block's requirements
+kind = "block"
+kit = "asap7"
+
+# planned size, as a ceiling of twice the 50,000-cell estimate
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+# each SRAM macro counts at least 4 mW: the single-port views give about 3.0 mW
+# from their ungated clock at 943 ps, and the two-port view about 5.8 mW alone
+[power.macro_mw]
+fakeram_256x64 = 1.1
+fakeram_256x128 = 1.1
+
+# crossings between clk and ring_clk, and asynchronous resets, within one core period
+[timing]
+max_delay_ns = 0.943
+
+# clocks by mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# port budgets in func
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+against = "mean"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+against = "mean"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "cam_in_*"
+modes = ["func"]
+against = "mean"
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "cam_out_*"
+modes = ["func"]
+against = "mean"
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+against = "mean"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+against = "mean"
+output_ns = [0.0, 4.0]
+
+# port budgets in shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+against = "mean"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+against = "mean"
+output_ns = [0.0, 4.0]
+
+# throughput: a full 8x8 tile of a 16-96-16 layer, scaled to a slice width of 4
+[[goal]]
+figure = "tile_cycles_at_slice_width_4"
+value = "bench_tile_cycles * bench_slice_width / 4"
+max = 10500
