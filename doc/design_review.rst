@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed before design work started, by reviewers who had no
+part in it and worked from the requirements and the plan alone. They worked
+concrete cases through it and reported the faults they could show. A second
+reading of the plan later added cases C1 to C6. The table keeps each failing
+case, its severity, the fix and the test or run that covers it. Where the
+covering run has not been made yet, the last column says so.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A ring reset alone after an odd number of commits, or a core reset
+       alone after an even number, leaves the two copies of the
+       configuration disagreeing, and the core loads defaults mid-tile
+     - serious
+     - Four-phase request and acknowledge, idle in reset. Each domain sees
+       the other's reset. A commit applies only at a layer switch, and after
+       a core reset the core stays idle at its defaults until the next commit
+     - Bench runs ``core_reset`` (after an even and an odd number of commits)
+       and ``ring_reset`` (mid-layer, outputs unchanged)
+   * - R2
+     - Status bits sampled separately across the crossing can be missed,
+       and a count read across a carry (0x0FF to 0x100) can read 0x1FF
+     - serious
+     - Status crosses as one snapshot under its own request and
+       acknowledge, repeated continuously. Reading ``TILES_LO`` freezes the
+       high byte of the same snapshot
+     - Bench run ``status`` (polling through a layer, count across a carry)
+   * - R3
+     - Flip-flops behind a closed clock gate never see the synchronous reset
+       and leave reset with random state
+     - serious
+     - Every clock gate's enable is ORed with the core reset
+     - Gate-level runs from random starts and from all ones (sign-off
+       ``gatesim``), bench run ``core_reset``. Gate-level runs not made yet
+   * - R4
+     - A handshake completes in the first cycle of a reset, and the beat is
+       then dropped
+     - serious
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid`` are ANDed
+       after their register with the domain's reset
+     - Assertions in the stream input, the stream output and the bench
+       (no transfer while reset is asserted), in the reset runs
+   * - R5
+     - A reset or a malformed packet in mid-packet makes the stream input
+       take payload as headers, and framing never recovers
+     - serious
+     - Fixed marker, length checked against ``tlast`` and the table size,
+       resynchronization rules, sticky ``stream_error``, a flush beat after
+       each core reset (see C1)
+     - Bench runs ``stream_errors`` and ``core_reset``, each followed by a good
+       tile that must come out right
+   * - R6
+     - An unregistered partial-sum read leaves about 620 ps for the
+       accumulate instead of about 760
+     - serious
+     - The read data is registered and the word is written two cycles
+       after its read
+     - Assertions in the partial-sum store (write distance at most 4, no
+       read and write of one word in one cycle), placed timing of the
+       accumulate paths
+   * - R7
+     - Slice widths that do not divide ``Cexp`` drop or over-read channels,
+       and ``Cexp`` below the slice width gives no slice
+     - serious
+     - ``ceil(Cexp / S)`` slices. Rows at or above ``Cexp`` read no table word
+       and feed zero into the projection
+     - Bench run ``partial`` (``Cexp`` of 18 and of 2)
+   * - R8
+     - Next-layer tables or configuration are overwritten before the layer
+       switch
+     - serious
+     - A loaded flag per next-layer table. A header for a loaded table
+       waits for the switch. A commit applies only at the switch
+     - Bench runs ``partial`` (two layers' tables back to back, commit during
+       a layer) and ``commit_rules``
+   * - R9
+     - Without the residual, the input buffer is never released and the
+       third tile waits for ever
+     - minor
+     - Release at the later of the last expansion read of the last slice
+       and, with the residual on, the last residual read
+     - Bench run ``no_residual`` (three tiles)
+   * - R10
+     - No input at the ports can make a partial sum wrap, so the saturating
+       late change cannot be shown from the ports
+     - minor
+     - The specification states the bound. The late change is shown by a
+       unit testbench of the accumulate with full-range operands
+     - Late change, not made yet
+   * - R11
+     - The logic band starts near 72% while the average is 54%
+     - serious
+     - Macro-side registers, hold buffers and the accumulate are placed in
+       the channels. The floorplan script fails above 62% in the band
+     - Floorplan check in CI, placement record
+   * - R12
+     - Hold buffers at 1,342 SRAM inputs were left out of the size and area
+     - minor
+     - SRAM clocks arrive 20 to 40 ps early. Hold buffers sit in the
+       channels and are counted apart
+     - Hold at FF in the first routed run, not made yet
+   * - R13
+     - The macro power is added on top of each macro's own Liberty power
+     - minor
+     - 1.1 mW is added to each single-port macro only, and the SRAM clocks
+       are never gated
+     - Power run's instance table, not made yet
+   * - R14
+     - An outline of the right area but the wrong shape passes
+     - minor
+     - A goal on the aspect (1.5 to 1.7) besides the area, from RTL freeze
+     - Floorplan check in CI; sign-off goals from RTL freeze
+   * - C1
+     - After a clean reset the rule "drop to the next ``tlast``" discards the
+       first good packet. After an error found on a ``tlast`` beat it
+       discards the next good packet
+     - serious
+     - The DMA sends one flush beat with ``tlast`` after every core reset.
+       After an error found on a ``tlast`` beat the next beat is a header
+     - Bench runs ``stream_errors`` (truncated packet followed by a good one)
+       and ``core_reset``
+   * - C2
+     - A ring write while a commit is pending is lost or changes the
+       configuration being captured. A second commit has no defined result
+     - serious
+     - Writes go to a staging copy. A commit copies it to a held copy that
+       crosses. A second commit while one is pending is ignored and sets
+       ``commit_overrun``. ``commit_pending`` is readable
+     - Bench run ``commit_rules``
+   * - C3
+     - The layer switch condition is undefined, so a layer can start on the
+       old configuration or wait for ever
+     - serious
+     - The switch needs the previous layer finished, all three tables
+       loaded and a pending commit. Every layer needs its own commit
+     - Bench runs ``commit_rules`` (a layer without a commit waits) and
+       ``partial``
+   * - C4
+     - An asynchronously asserted reset drops ``s_axis_tready`` and
+       ``m_axis_tvalid`` at any phase of ``clk``, inside the DMA's setup
+       window
+     - serious
+     - The reset synchronizer catches the pin asynchronously and then
+       asserts its output synchronously, two stages later. The port AND
+       gates and all flip-flops use that synchronous reset
+     - Bench assertions on the handshakes in the reset runs, sign-off
+       timing of the handshake outputs (not made yet)
+   * - C5
+     - A ring reset that falls just before the capture edge leaves a mixed
+       configuration in the core
+     - serious
+     - The core sees the ring reset through a synchronizer that asserts
+       synchronously, and the ring's held copy changes only after the
+       ring's own synchronous reset, at least one ring period later, so a
+       capture is either complete or not started
+     - Bench run ``ring_reset``. The phase case is argued here, not
+       simulated
+   * - C6
+     - After a short core reset the core takes the commit that the reset
+       cancelled, because the ring's request is still high
+     - serious
+     - After a core reset the core ignores the request until it has seen it
+       low once. The ring sees every core reset, however short, and drops
+       its request
+     - Bench run ``core_reset`` (short pulse while a commit is pending)

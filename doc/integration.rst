@@ -1,0 +1,139 @@
+Integration notes
+=================
+
+Pisolite-NPU is delivered as a hard block for a flat ASAP7 chip top. It sits
+between the NPU's DMA to the north and the camera subsystem's write path to
+system SRAM, which crosses it from west to east. This page lists what the
+chip top must provide and what it can rely on. Port functions and timing
+rules are in :doc:`interface`.
+
+Pins by edge
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Edge
+     - Pins
+     - Faces
+   * - North, west half
+     - ``s_axis_tdata[127:0]``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tready``
+     - the DMA's read stream
+   * - North, east half
+     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tready``
+     - the DMA's write stream
+   * - West
+     - ``cam_in_data[127:0]``, ``cam_in_strb[15:0]``, ``cam_in_addr[31:0]``,
+       ``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_in_frame``
+     - the camera block and the previous ring node
+   * - East
+     - ``cam_out_data[127:0]``, ``cam_out_strb[15:0]``, ``cam_out_addr[31:0]``,
+       ``ring_out_data[7:0]``, ``ring_out_valid``, ``ring_out_frame``
+     - system SRAM and the next ring node
+   * - South
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - the clock and reset generator and the test controller
+
+Signal pins are on M4 to M7. The camera bus pins on the west and east edges
+sit at the height of the logic band, above the SRAM wall, so that the bus
+runs straight across the block.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``clk``
+     - 943 ps
+     - Core clock. Every core register, every SRAM and the camera bus
+   * - ``ring_clk``
+     - 10 ns
+     - Configuration ring. Asynchronous to ``clk``
+
+In scan shift both clocks run at 10 ns. Port timing is stated against the
+mean arrival of the clock at the block's registers, so the chip top must
+balance its own port registers to that arrival. The block's insertion delay
+is given in its timing model and in the run records.
+
+Port budgets
+------------
+
+Each budget is the part of the period that the chip top may use outside the
+block, counted from the mean clock arrival at the block's registers. Inputs
+are characterized with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a
+4 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 15 35
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Clock
+   * - ``s_axis_*``, ``m_axis_*``
+     - 380 ps
+     - 380 ps
+     - ``clk``
+   * - ``cam_in_*``
+     - 470 ps
+     - 
+     - ``clk``
+   * - ``cam_out_*``
+     - 
+     - 425 ps
+     - ``clk``
+   * - ``ring_*``
+     - 4 ns
+     - 4 ns
+     - ``ring_clk``
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - 4 ns
+     - 4 ns
+     - both
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released
+at any time, without regard to either clock. Each is caught asynchronously
+and takes effect two to three cycles later in each domain. Both clocks must
+run while a reset is asserted, because all flip-flops outside the reset
+synchronizers take the reset synchronously. The DMA must send one flush beat
+with ``s_axis_tlast`` set after every core reset.
+
+Camera bus
+----------
+
+The 176-bit camera path takes exactly two ``clk`` cycles from ``cam_in_*``
+to ``cam_out_*``. It has no reset and no clock gate, so it keeps running
+through either reset of the block. The chip top must not add or remove a
+stage around it, because the camera subsystem counts on the two cycles.
+
+Scan
+----
+
+There are 16 mux-D scan chains. Chains 0 to 14 hold ``clk`` flip-flops and
+chain 15 holds ``ring_clk`` flip-flops. Shift with ``scan_en`` at 1 and both
+clocks at 10 ns. The scan flip-flops of ASAP7 have only an inverted output,
+so each chain inverts its data an odd or even number of times. The run
+records give the length and the inversion of each chain. The reset
+synchronizers are not scanned.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, ``VDD`` and ``VSS``. The chip grid
+connects to them on M9. The static IR drop inside the block is at most 3%
+of the supply on each rail with 4 mW counted in every SRAM macro, and the
+chip's own drop comes on top of that. Signals use M1 to M7, and M8 and M9 are
+left to the chip grid.
