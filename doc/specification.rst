@@ -1,0 +1,299 @@
+Pisolite-NPU specification
+==========================
+
+Pisolite-NPU runs one inverted-residual layer of a convolutional network: a
+1x1 expansion, a 3x3 depthwise convolution and a 1x1 projection, on INT8 data
+with 32-bit accumulation. It works depth-first over tiles of 8 x 8 output
+pixels. The expanded tensor is made a slice of ``SLICE_WIDTH`` channels at a
+time and is consumed inside the block, so it never leaves it. The block is
+implemented flat in ASAP7 at 943 ps (SS, 0.63 V, 100 C) with 16 SRAM macros.
+
+The ports, packet formats, table layouts, arithmetic and register map are in
+:doc:`interface`. This document describes how the block does it: units,
+schedule, memories, clocks and resets, scan, floorplan and timing budget.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Instance
+     - Function
+   * - ``u_stream_in``
+     - Decodes packet headers on ``s_axis``, writes input tiles and the
+       next-layer tables, keeps the loaded flags and the error state
+   * - ``u_ibuf``
+     - Two ping-pong input buffers of two banks, and the reads of the
+       expansion array and of the residual
+   * - ``u_exp_tables``, ``u_dw_tables``, ``u_proj_tables``
+     - Current and next copy of each weight table
+   * - ``u_expand``
+     - ``S`` rows of 8 multipliers, bias, scale, ReLU6, zero outside the image
+   * - ``u_depthwise``
+     - Two-row line buffer, 3x3 window over ``S`` channels, ``S x 5``
+       multipliers over two cycles, bias, scale, ReLU6
+   * - ``u_project``
+     - 8 output lanes of ``S`` products, two cycles per pixel
+   * - ``u_psum``
+     - Read, register, add and write of 8 sums per cycle in four two-port
+       macros
+   * - ``u_output``
+     - Last slice only: bias, scale, residual, INT8 clamp, writes the output
+       buffer
+   * - ``u_obuf``, ``u_stream_out``
+     - Ping-pong output tiles and the ``m_axis`` beats
+   * - ``u_sequencer``
+     - Walks layers, tiles and slices, and decides the layer switch
+   * - ``u_ring``
+     - Ring node on ``ring_clk``, the configuration and status registers, and
+       both crossings to ``clk``
+   * - ``u_cam_pipe``
+     - Two register stages of the 176-bit camera path
+
+Schedule
+--------
+
+A layer starts at the layer switch (:doc:`interface`, Layers). The sequencer
+then walks its tiles in raster order. For each tile it runs
+``ceil(Cexp / S)`` slices, where slice ``k`` holds the expanded channels
+``k S`` to ``k S + S - 1``. Rows at or above ``Cexp`` in a partial last
+slice read no table word and give zero to the projection, because the
+depthwise bias would otherwise make them nonzero.
+
+Each slice begins with a short load phase, in which the arrays read the
+slice's words of the three current tables into registers. The three arrays
+then run as one pipeline over the ``(w + 2) x (h + 2)`` window, one window
+pixel every ``I = max(2, Cin / 8)`` cycles:
+
+- The expansion array reads one 64-bit word (8 input channels) of the pixel
+  each cycle, ``Cin / 8`` words in all, and multiplies it by ``S`` rows of
+  8 weights. Window positions outside the image give zero after the ReLU6.
+- The depthwise unit keeps two rows of the window in flip-flops and forms
+  the 3x3 window of each output pixel once the window pixel below and to
+  the right of it has arrived.
+- The projection array multiplies the ``S`` depthwise results of a pixel by
+  the slice's projection weights, channels 0 to 7 in one cycle and 8 to 15
+  in the next.
+- The partial-sum store adds the products to the tile's partial sums.
+
+In the last slice of a tile the sums go on to the output stage, which
+writes the output buffer. The stream output sends a full output tile while
+the engine computes the next one, and the stream input loads the next input
+tile at the same time.
+
+Cycle budget
+~~~~~~~~~~~~
+
+For a 16-96-16 layer at ``S = 4`` a full slice takes 100 window pixels at 2
+cycles each plus the load phase and the pipeline turn-around, about 216
+cycles. The 24 slices of a tile take about 5,200 cycles, against the
+requirement of 10,500 cycles at ``S = 4``, which scales as ``4 / S``. Tile
+input (100 beats) and output (128 beats) overlap the computation. The
+testbench measures ``tile_cycles`` as the longest interval between the last
+output beats of two consecutive full tiles in its sustained run.
+
+Partial sums
+~~~~~~~~~~~~
+
+Row ``2 p + half`` of the store holds the 8 sums of pixel ``p = 8 r + c`` of
+the tile for channels ``8 half`` to ``8 half + 7``, each sum 32 bits wide,
+two sums in each of the four 64-bit macros. The read data is registered,
+and the accumulate adds the product sum to that register in the next cycle
+and drives the write port, so a word is written two cycles after its read.
+The requirement allows four. In the first slice of a tile the register is
+cleared in place of the read. In the last slice the sum goes to the output
+stage and is not written back, so the store holds one tile, and the next
+tile's first slice can overwrite a word once the output stage has taken
+it. A one-pixel tile revisits a word no sooner than 18 cycles later, so a
+read and a write of one word never fall in the same cycle. Assertions in
+the store check both rules in every simulation.
+
+Number ranges
+~~~~~~~~~~~~~
+
+The products are INT8 by INT8 (the depthwise and projection inputs are
+between 0 and 127), so a product is at most 2^14 in magnitude. With at most
+32 input channels the expansion sum stays below 2^19, the depthwise sum of 9
+products below 2^18, and with at most 128 expanded channels a partial sum
+below 2^21. With a 24-bit bias every requantization input stays below 2^24
+in magnitude, so a 25-bit by 16-bit product is exact. No input at the ports
+can drive a partial sum near the 32-bit limit.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 8 52
+
+   * - Group
+     - Macro
+     - Count
+     - Organization
+   * - Input tiles
+     - ``fakeram_256x64``
+     - 4
+     - Two ping-pong buffers of two banks. A beat writes the same word of
+       both banks
+   * - Expansion weights
+     - ``fakeram_256x128``
+     - 2
+     - Current and next layer, two words per expanded channel
+   * - Depthwise taps and requantization
+     - ``fakeram_256x128``
+     - 2
+     - Current and next layer, two words per expanded channel
+   * - Projection weights
+     - ``fakeram_256x128``
+     - 2
+     - Current and next layer, one word per expanded channel, and the
+       output records at words 128 to 143
+   * - Partial sums
+     - ``fakeregfile_128x64``
+     - 4
+     - One tile, 128 rows of 8 sums across the four macros
+   * - Output tiles
+     - ``fakeram_256x64``
+     - 2
+     - Ping-pong, 128 words per tile
+
+Every macro sits behind a wrapper (``npu_sram_sp_256x64``,
+``npu_sram_sp_256x128``, ``npu_sram_2p_128x64``). The project has its own
+simulation model of each macro in ``sim/``, because the platform's register
+file model has other ports. Every SRAM input is driven from a register and
+all read data is registered before use. The SRAM clocks are never gated.
+All SRAM views are typical-only, so every timing and power figure that rests
+on them is an estimate.
+
+Clocks, resets and crossings
+----------------------------
+
+There are two clocks, ``clk`` (943 ps) and ``ring_clk`` (10 ns), asynchronous
+to each other, and no generated clocks. The expansion, depthwise and
+projection arrays and the output stage each have a clock gate
+(``npu_clock_gate``, an integrated clock gate whose test enable is
+``scan_en``). Each gate's enable is ORed with the core reset, because the
+gated flip-flops take the reset synchronously and need clock edges to do so.
+The SRAM clock pins hang on the register tree, not on a separate macro
+tree, and arrive 20 to 40 ps ahead of the mean register arrival. That gives
+hold margin at the SRAM inputs and costs setup time only on write and
+address paths.
+
+Each reset pin goes to four reset synchronizers (``npu_reset_sync``), one for
+each domain that must see it. A synchronizer clears two flip-flops
+asynchronously, so it catches a pulse of any length, and then passes the
+result through two more stages, so its output asserts and releases in step
+with the clock. All other flip-flops take that output as a synchronous
+reset, because ASAP7's scan flip-flops have no asynchronous reset. The
+handshake outputs ``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid``
+are ANDed after their register with the inverted domain reset, so they fall
+in the cycle in which the reset asserts, and never at an arbitrary phase of
+the clock.
+
+Configuration crosses from ``ring_clk`` to ``clk`` as a held copy under a
+four-phase request and acknowledge, each through a two-stage ``npu_sync``. The
+ring holds the copy stable from request until acknowledge, and the core
+captures it only at a layer switch. Status crosses the other way as a
+snapshot under its own request and acknowledge, started by the core and
+repeated as soon as the previous one completes. Each domain sees the other's
+reset, so a reset of either domain cancels a transfer in flight on both
+sides. After its own reset the core ignores the request until it has seen
+it low once. Every crossing path is bounded by
+``set_max_delay -ignore_clock_latency`` of one core period, with
+``set_false_path -hold``.
+
+Scan
+----
+
+There are 16 scan chains of mux-D flip-flops. Chains 0 to 14 hold the ``clk``
+domain and chain 15 the ``ring_clk`` domain, so no chain mixes clocks. The
+reset synchronizers' flip-flops are not scanned. In the ``shift`` mode
+``scan_en`` is 1 by case analysis, both clocks run at 10 ns and the clock
+gates pass the clock. In the ``func`` mode ``scan_en`` is 0. The RTL has the
+scan ports, with ``scan_out`` tied low, and the layout flow swaps the
+flip-flops after the floorplan and stitches the chains in placement order
+after the first global placement.
+
+Floorplan
+---------
+
+The macros form one wall along the south edge of the core, flush with it,
+in data-flow order from west to east: input buffer A (two stacked), input
+buffer B (two stacked), the expansion pair, the depthwise pair, the
+projection pair, the partial-sum stacks and the output buffer (two
+stacked). Macros are placed as N or FN only, and the pins of each pair face
+each other across one channel, so every channel serves two columns. The
+partial-sum stacks stand face to face at the top of the wall, with the
+accumulate in their channel.
+
+North of the wall a band of logic runs west to east in the same order:
+stream input and expansion array, depthwise unit, projection array, and the
+output stage and stream output above the partial-sum and output columns.
+The camera bus enters on the west edge and leaves on the east edge at the
+height of the band. Its first stage is placed at the west end and its second
+at the east end.
+
+Sizing
+~~~~~~
+
+The core area is the macro area (13,760 um²) plus the standard-cell area
+with scan flip-flops divided by 0.54, at an aspect of 1.6 with the long side
+east-west. Utilization is standard-cell area over the core area outside the
+macros. The channels in the macro wall hold the macro-side registers, the
+hold buffers at the SRAM inputs and the accumulate, and start near 40%. The
+band north of the wall then starts near 60%, and the floorplan check fails
+above 62%. The figures of the current floorplan are in the run records.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the standard-cell rails, M5 and M7 carry vertical straps and
+M6 horizontal straps, and the grid reaches M8 and M9, which carry the chip
+grid. The block's supply pins are its M9 straps. M5 straps cross every macro
+to join its M4 supply pins. Signals use M1 to M7 only.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - Partial-sum accumulate
+     - 943 ps less 28 ps of uncertainty, about 60 ps of clock to output, 55
+       ps of macro setup (derated by 10%) and 40 ps of early SRAM clock leave
+       about 760 ps for the 32-bit adder, the last-slice select and the
+       wires. 100 ps of it is kept free at RTL freeze for the saturating late
+       change
+   * - SRAM read
+     - Macro clock to output, about 240 ps derated, into a register in the
+       channel beside the pins
+   * - SRAM hold
+     - 55 ps (derated) plus 8 ps of uncertainty, met by the early SRAM clock
+       and hold buffers in the channels
+   * - Multiply
+     - Each array multiplies in one stage and sums in the next
+   * - Camera bus
+     - One full cycle for about 190 um of buffered wire between its stages
+   * - Ports
+     - One register at each port, placed at its edge
+
+SLVT cells are at most 25% of all cells, and LVT cells are unrestricted.
+Setup closes at SS. Hold closes at SS and FF. The OCV derate is 5%, and 10%
+on the SRAM views, which are typical-only.
+
+Late change
+-----------
+
+After the block closes, the accumulate must saturate to the signed 32-bit
+range, still in one cycle. That is about 8 lanes of overflow detection and a
+32-bit select, roughly 300 cells. It is made as an ECO on the signed-off
+database, with outline, pins and macros unchanged and at most 1,000
+instances added or moved, so the accumulate's channel is kept below 60%
+density. Because no input at the ports can drive a partial sum past 2^21,
+the change is shown by a unit testbench of the accumulate with full-range
+operands, and the full testbench must still pass unchanged.
