@@ -1,0 +1,26 @@
+// Two-port 128x64 register file wrapper
+
+module npu_sram_2p_128x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_addr,
+  input  logic        write_enable,
+  input  logic [6:0]  write_addr,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  // Write whole words only
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data),
+    .wen_in    (write_enable),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule

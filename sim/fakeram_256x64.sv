@@ -1,0 +1,26 @@
+// Single-port 256x64 SRAM model
+
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // Store a written word
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+  end
+
+  // Read, else hold the last word
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+  end
+
+endmodule
