@@ -86,13 +86,19 @@ tile at the same time.
 Cycle budget
 ~~~~~~~~~~~~
 
-For a 16-96-16 layer at ``S = 4`` a full slice takes 100 window pixels at 2
-cycles each plus the load phase and the pipeline turn-around, about 216
-cycles. The 24 slices of a tile take about 5,200 cycles, against the
-requirement of 10,500 cycles at ``S = 4``, which scales as ``4 / S``. Tile
-input (100 beats) and output (128 beats) overlap the computation. The
-testbench measures ``tile_cycles`` as the longest interval between the last
-output beats of two consecutive full tiles in its sustained run.
+The block is built with ``SLICE_WIDTH = 2``, the value whose first synthesis
+came nearest the planned 50,000 cells (46,073 cells, against 56,337 at 3
+and 66,217 at 4, with buffers and ties aside).
+
+For a 16-96-16 layer a full slice takes 100 window pixels at 2 cycles each
+plus the load phase and the pipeline turn-around, about 216 cycles. At
+``S = 2`` the 48 slices of a tile take about 10,400 cycles. The requirement
+is 10,500 cycles at ``S = 4`` and scales as ``4 / S``, so the limit at
+``S = 2`` is 21,000 cycles. Tile input (100 beats) and output (128 beats)
+overlap the computation. The testbench measures ``tile_cycles`` as the
+longest interval between the last output beats of two consecutive full tiles
+in its sustained run, and the limit is checked as
+``tile_cycles x S / 4 <= 10,500``.
 
 Partial sums
 ~~~~~~~~~~~~
