@@ -65,12 +65,13 @@
       "+test=edges",
       "+test=partial",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls +seed=2 +case=partial",
       "+test=stream_errors",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=status",
-      "+test=commit_rules"
+      "+test=commit_rules",
+      "+test=switch_race"
     ],
     "timescale": "1ns/1ps"
   },

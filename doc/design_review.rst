@@ -166,8 +166,10 @@ Findings
        synchronously, and the ring's held copy changes only after the
        ring's own synchronous reset, at least one ring period later, so a
        capture is either complete or not started
-     - Bench run ``ring_reset``. The phase case is argued here, not
-       simulated
+     - Bench run ``switch_race``, which moves the ring reset pin across
+       the switch edge in steps of one ``clk`` cycle, and ``ring_reset``.
+       The first RTL failed at one phase: the core switched without a
+       pending commit and ran on a mixed configuration
    * - C6
      - After a short core reset the core takes the commit that the reset
        cancelled, because the ring's request is still high

@@ -374,8 +374,9 @@ copy, and the layer switch exchanges the two.
      - Ignored
 
 Words that a layer does not use (channels at or above ``Cexp``, the second
-expansion word of each channel when ``Cin`` is 16 or less) are never read,
-and need not be sent.
+expansion word of each channel when ``Cin`` is 16 or less, and the output
+records of channels at or above ``Cout``) are never read, and need not be
+sent. The testbench cases always send all 144 projection words.
 
 Layers
 ------
@@ -494,7 +495,8 @@ pending, and never disturb the committed copy.
      - ``TABLES``
      - ro
      - 0
-     - [2:0] next-layer tables loaded (expansion, depthwise, projection)
+     - Next-layer tables loaded: [0] expansion, [1] depthwise,
+       [2] projection
    * - 0x12
      - ``TILES_LO``
      - ro
@@ -514,7 +516,9 @@ pending, and never disturb the committed copy.
 
 Bits not listed read as 0. ``busy`` is 1 from the layer switch until the layer
 has finished. ``layer_valid`` is 1 once the core holds a committed
-configuration. ``commit_pending`` is 1 from a commit until the core
+configuration, and 0 again after a core reset until the next layer switch. A
+tile counts as finished when the output stage has written its last word into
+the output buffer. ``commit_pending`` is 1 from a commit until the core
 acknowledges it at the layer switch. ``commit_overrun`` is set by a commit
 that arrives while one is pending. Such a commit is ignored, and the pending
 one keeps its values. ``commit_overrun`` clears only on a ring reset.
@@ -570,9 +574,12 @@ Resets
 
 Both resets are active low and may be asserted at any time, for any length.
 Each is caught asynchronously and then takes effect synchronously in each
-domain: the domain's internal reset is asserted 2 to 3 cycles of that
-domain's clock after the pin falls, and released 4 to 5 cycles after it
-rises. All values below are those of the internal reset.
+domain. The domain's internal reset is asserted at the second rising edge
+of that domain's clock after the pin falls, and released at the fourth
+rising edge after the pin rises. A pin that changes within the setup window
+of an edge can add one edge to either figure, so hardware gives 2 to 3 and 4
+to 5 edges, and a simulation without delays gives exactly 2 and 4. All values
+below are those of the internal reset.
 
 .. list-table::
    :header-rows: 1

@@ -19,7 +19,7 @@ CASES = {
     "no_residual": (202, [Config(32, 128, 16, 24, 8, False)]),
     "edges": (303, [Config(8, 8, 8, 9, 9, True)]),
     "partial": (404, [Config(16, 18, 16, 8, 8, True), Config(24, 2, 8, 10, 3, True)]),
-    "small": (505, [Config(16, 8, 16, 16, 8, True)]),
+    "small": (505, [Config(8, 8, 16, 16, 8, True)]),
 }
 
 

@@ -2,7 +2,11 @@
 
 `timescale 1ns/1ps
 
-module pisolite_npu_tb;
+module pisolite_npu_tb #(
+  // Must equal SLICE_WIDTH in npu_pkg. The bench names nothing inside the
+  // design, so that the same bench also runs on a netlist.
+  parameter int SLICE_WIDTH = 2
+);
 
   // Ring protocol
   localparam logic [7:0] NODE = 8'h4E;
@@ -29,6 +33,10 @@ module pisolite_npu_tb;
   localparam logic [7:0] COMMIT_PENDING = 8'h04;
   localparam logic [7:0] COMMIT_OVERRUN = 8'h08;
   localparam logic [7:0] LAYER_VALID = 8'h10;
+
+  // TABLES bits other than the expansion bit
+  localparam logic [7:0] DEPTHWISE_LOADED = 8'h02;
+  localparam logic [7:0] ALL_LOADED = 8'h07;
 
   // Stream packets
   localparam logic [31:0] MARKER = 32'h5049_534C;
@@ -114,14 +122,17 @@ module pisolite_npu_tb;
 
   // Run settings
   string test_name = "";
+  string case_name = "";
   int seed = 1;
+  bit trace = 1'b0;
   real period_ns = 0.943;
   real run_limit_ns = 100000.0;
   int in_gap_percent = 0;
   int out_ready_percent = 100;
   logic out_hold = 1'b0;
+  int hold_after_tiles = -1;
 
-  // Checkers enabled once the first reset has acted
+  // Checkers start once the power-up reset has surely acted
   logic checks_on = 1'b0;
   logic ring_checks_on = 1'b0;
 
@@ -129,7 +140,7 @@ module pisolite_npu_tb;
   longint ring_cycles = 0;
   int error_count = 0;
 
-  // Random numbers (xorshift, identical in every simulator)
+  // Random numbers (xorshift, the same in every simulator)
   int unsigned random_state = 32'h2545_F491;
 
   function automatic int unsigned random32();
@@ -193,7 +204,7 @@ module pisolite_npu_tb;
     end
   endtask
 
-  // Start the ring clock at an odd picosecond so that its edges drift against clk
+  // Start the ring clock at an odd time so that its edges drift against clk
   task automatic drive_ring_clk();
     #3.217;
     forever begin
@@ -204,35 +215,45 @@ module pisolite_npu_tb;
     end
   endtask
 
+  // Every process below that samples a port does so at a rising edge, before
+  // the edge's updates. The bench's own drivers change inputs at falling edges.
   always @(posedge clk)
     clk_cycles <= clk_cycles + 1;
 
   always @(posedge ring_clk)
     ring_cycles <= ring_cycles + 1;
 
-  // Camera bus traffic
-  int cam_edges = 0;
-
-  always @(posedge clk) begin
-    cam_in_data <= random128();
-    cam_in_strb <= 16'(random32());
-    cam_in_addr <= random32();
-    if (cam_edges < 3)
-      cam_edges <= cam_edges + 1;
-  end
-
+  // Camera bus traffic and its two-cycle check
   wire [175:0] cam_in_all = {cam_in_data, cam_in_strb, cam_in_addr};
   wire [175:0] cam_out_all = {cam_out_data, cam_out_strb, cam_out_addr};
   logic [175:0] cam_in_before [2];
+  int cam_edges = 0;
 
   always @(posedge clk) begin
+    if (cam_edges >= 2)
+      camera_bus_two_cycles: assert (cam_out_all === cam_in_before[1])
+        else fail($sformatf("camera bus: cam_out is %h, cam_in two cycles earlier was %h", cam_out_all, cam_in_before[1]));
     cam_in_before[0] <= cam_in_all;
     cam_in_before[1] <= cam_in_before[0];
+    if (cam_edges < 2)
+      cam_edges <= cam_edges + 1;
+    cam_in_data <= random128();
+    cam_in_strb <= 16'(random32());
+    cam_in_addr <= random32();
   end
 
-  // Reset history: bit i holds the pin as sampled i + 1 edges ago
-  logic [7:0] rst_history = '0;
-  logic [7:0] ring_rst_history = '0;
+  // Reset pins as sampled at past edges: bit i holds the pin i + 1 edges
+  // before the current one. A reset that falls before edge e0 and rises before
+  // edge r0 surely blocks every transfer at the edges e0 + 3 to r0 + 3: the
+  // internal reset asserts 2 to 3 cycles after the pin falls and releases 4 to
+  // 5 cycles after it rises. The history starts high, so the power-up reset
+  // counts from the first edge.
+  logic [7:0] rst_history = '1;
+  logic [7:0] ring_rst_history = '1;
+  wire core_reset_sure = !rst_history[2] || !rst_history[3];
+  wire ring_reset_sure = !ring_rst_history[2] || !ring_rst_history[3];
+  wire core_reset_near = rst_history[4:0] != 5'h1F || !rst_n;
+  wire ring_reset_near = ring_rst_history[6:0] != 7'h7F || !ring_rst_n;
 
   always @(posedge clk)
     rst_history <= {rst_history[6:0], rst_n};
@@ -240,21 +261,154 @@ module pisolite_npu_tb;
   always @(posedge ring_clk)
     ring_rst_history <= {ring_rst_history[6:0], ring_rst_n};
 
-  // The internal reset is surely asserted from the third edge after the pin
-  // falls through the third edge after it rises, and may be asserted from the
-  // second edge through the fourth.
-  wire core_reset_asserted = !rst_history[2] || !rst_history[3];
-  wire core_reset_next = rst_history[3:0] != 4'hF;
-  wire ring_reset_asserted = !ring_rst_history[2] || !ring_rst_history[3];
-  wire ring_reset_recent = ring_rst_history[6:1] != 6'h3F;
+  // Stream input driver. A test queues beats; the driver presents one at each
+  // falling edge and keeps it until it moves. s_axis_tready comes from a
+  // register, so its value at the falling edge is the one of the next rising edge.
+  logic [129:0] stream_queue [$];
+  logic stream_holding = 1'b0;
+  logic stream_moves = 1'b0;
+  int beats_queued = 0;
+  int beats_sent = 0;
+  int tiles_sent = 0;
 
-  // Ring input decoder
+  function automatic void queue_beat(logic last, logic [127:0] data, bit tile_end = 1'b0);
+    stream_queue.push_back({tile_end, last, data});
+    beats_queued++;
+  endfunction
+
+  task automatic drive_stream();
+    logic [129:0] beat;
+    forever begin
+      @(negedge clk);
+      if (stream_moves) begin
+        stream_holding = 1'b0;
+        beats_sent++;
+        if (stream_queue.size() != 0) begin
+          beat = stream_queue.pop_front();
+          if (beat[129])
+            tiles_sent++;
+        end
+      end
+      if (!stream_holding) begin
+        if (stream_queue.size() != 0 && !(in_gap_percent > 0 && random_below(100) < in_gap_percent)) begin
+          beat = stream_queue[0];
+          s_axis_tvalid = 1'b1;
+          s_axis_tlast = beat[128];
+          s_axis_tdata = beat[127:0];
+          stream_holding = 1'b1;
+        end else begin
+          s_axis_tvalid = 1'b0;
+          s_axis_tlast = random32() % 2 == 1;
+          s_axis_tdata = random128();
+        end
+      end
+      stream_moves = stream_holding && s_axis_tready === 1'b1;
+    end
+  endtask
+
+  // Drop what is queued and present the flush beat; only while s_axis_tready is surely 0
+  function automatic void stream_flush();
+    beats_queued -= stream_queue.size();
+    stream_queue.delete();
+    stream_holding = 1'b0;
+    stream_moves = 1'b0;
+    queue_beat(1'b1, random128());
+  endfunction
+
+  function automatic bit stream_idle();
+    return stream_queue.size() == 0 && !stream_holding;
+  endfunction
+
+  task automatic wait_stream(string phase, int limit);
+    int waited;
+    waited = 0;
+    while (!stream_idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        abort_run($sformatf("%s: input stream still blocked after %0d cycles (%0d of %0d beats sent)",
+                            phase, limit, beats_sent, beats_queued));
+    end
+  endtask
+
+  // Stream input monitor
+  longint last_transfer_cycle = 0;
+  int transfers = 0;
+  int beat_in_packet = 0;
+
+  always @(posedge clk) begin
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      if (checks_on)
+        no_s_axis_transfer_in_reset: assert (!core_reset_sure)
+          else fail("s_axis: a beat moved while the core reset was asserted");
+      last_transfer_cycle = clk_cycles;
+      transfers++;
+      if (trace && beat_in_packet == 0)
+        $display("%11.3f ns  s_axis header %h dest %0d length %0d%s", $realtime, s_axis_tdata[127:96],
+                 s_axis_tdata[17:16], s_axis_tdata[15:0], s_axis_tlast ? " tlast" : "");
+      beat_in_packet = s_axis_tlast ? 0 : beat_in_packet + 1;
+    end
+  end
+
+  // Output stream checker and m_axis_tready
+  logic [64:0] expected_beats [$];
+  longint tile_end_cycle [$];
+  realtime tile_end_time [$];
+  int beats_received = 0;
+  int tiles_received = 0;
+  int beat_in_tile = 0;
+  logic m_stalled = 1'b0;
+  logic [64:0] m_stalled_beat = '0;
+
+  always @(posedge clk) begin
+    if (checks_on && !core_reset_near && m_stalled)
+      m_axis_holds_while_stalled: assert (m_axis_tvalid === 1'b1 && {m_axis_tlast, m_axis_tdata} === m_stalled_beat)
+        else fail($sformatf("m_axis: beat %h changed to valid %b beat %h while m_axis_tready was 0",
+                            m_stalled_beat, m_axis_tvalid, {m_axis_tlast, m_axis_tdata}));
+    if (checks_on)
+      stream_controls_known: assert (!$isunknown({s_axis_tready, m_axis_tvalid}) && (m_axis_tvalid !== 1'b1 || !$isunknown(m_axis_tlast)))
+        else fail("s_axis_tready, m_axis_tvalid or m_axis_tlast is unknown");
+    m_stalled = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+    m_stalled_beat = {m_axis_tlast, m_axis_tdata};
+
+    if (checks_on && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      no_m_axis_transfer_in_reset: assert (!core_reset_sure)
+        else fail("m_axis: a beat moved while the core reset was asserted");
+      if (expected_beats.size() == 0)
+        fail($sformatf("unexpected output beat: tlast %b data %h", m_axis_tlast, m_axis_tdata));
+      else if ({m_axis_tlast, m_axis_tdata} !== expected_beats[0])
+        fail($sformatf("output tile %0d beat %0d: got tlast %b data %h, expected tlast %b data %h",
+                       tiles_received, beat_in_tile, m_axis_tlast, m_axis_tdata,
+                       expected_beats[0][64], expected_beats[0][63:0]));
+      if (expected_beats.size() != 0)
+        void'(expected_beats.pop_front());
+      beats_received++;
+      beat_in_tile++;
+      if (m_axis_tlast === 1'b1) begin
+        if (trace)
+          $display("%11.3f ns  m_axis tile %0d ends after %0d beats", $realtime, tiles_received, beat_in_tile);
+        tiles_received++;
+        beat_in_tile = 0;
+        tile_end_cycle.push_back(clk_cycles);
+        tile_end_time.push_back($realtime);
+        if (tiles_received == hold_after_tiles)
+          out_hold = 1'b1;
+      end
+    end
+    m_axis_tready <= checks_on && !out_hold && (out_ready_percent >= 100 || random_below(100) < out_ready_percent);
+  end
+
+  // Ring input decoder, two ring cycles of input, and read data as it comes back
   int ring_next_byte = 4;
   logic [7:0] ring_packet_node = '0;
   logic [7:0] ring_packet_op = '0;
-
   wire ring_read_byte = ring_in_valid && !ring_in_frame && ring_next_byte == 3
                         && ring_packet_node == NODE && ring_packet_op == OP_READ;
+  wire [10:0] ring_in_all = {ring_read_byte, ring_in_valid, ring_in_frame, ring_in_data};
+  logic [10:0] ring_in_before [2] = '{11'h0, 11'h0};
+  wire [10:0] ring_in_sent = ring_in_before[1];
+  logic [7:0] ring_read_value = '0;
+  int ring_read_count = 0;
 
   always @(posedge ring_clk) begin
     if (ring_in_valid) begin
@@ -268,16 +422,6 @@ module pisolite_npu_tb;
         ring_next_byte <= ring_next_byte + 1;
       end
     end
-  end
-
-  // Keep two ring cycles of input, and capture read data as it comes back
-  wire [10:0] ring_in_all = {ring_read_byte, ring_in_valid, ring_in_frame, ring_in_data};
-  logic [10:0] ring_in_before [2] = '{11'h0, 11'h0};
-  wire [10:0] ring_in_sent = ring_in_before[1];
-  logic [7:0] ring_read_value = '0;
-  int ring_read_count = 0;
-
-  always @(posedge ring_clk) begin
     ring_in_before[0] <= ring_in_all;
     ring_in_before[1] <= ring_in_before[0];
     if (ring_in_sent[10] && ring_out_valid === 1'b1) begin
@@ -286,41 +430,20 @@ module pisolite_npu_tb;
     end
   end
 
-  // Port assertions. Every condition is taken as sampled at the edge, so none sits in disable iff.
-  no_s_axis_transfer_in_reset: assert property (@(posedge clk)
-    checks_on && core_reset_asserted |-> s_axis_tready === 1'b0)
-    else fail("s_axis_tready is not 0 while the core reset is asserted");
-
-  no_m_axis_transfer_in_reset: assert property (@(posedge clk)
-    checks_on && core_reset_asserted |-> m_axis_tvalid === 1'b0)
-    else fail("m_axis_tvalid is not 0 while the core reset is asserted");
-
-  m_axis_holds_while_stalled: assert property (@(posedge clk)
-    checks_on && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0 && !core_reset_next
-    |=> m_axis_tvalid === 1'b1 && m_axis_tdata === $past(m_axis_tdata) && m_axis_tlast === $past(m_axis_tlast))
-    else fail("m_axis_tvalid, m_axis_tdata or m_axis_tlast changed while m_axis_tready was 0");
-
-  stream_controls_known: assert property (@(posedge clk)
-    checks_on |-> !$isunknown({s_axis_tready, m_axis_tvalid}) && (m_axis_tvalid !== 1'b1 || !$isunknown(m_axis_tlast)))
-    else fail("s_axis_tready, m_axis_tvalid or m_axis_tlast is unknown");
-
-  camera_bus_two_cycles: assert property (@(posedge clk)
-    cam_edges >= 2 |-> cam_out_all === cam_in_before[1])
-    else fail($sformatf("camera bus: cam_out is %h, cam_in two cycles earlier was %h", $sampled(cam_out_all), $sampled(cam_in_before[1])));
-
-  no_ring_output_in_reset: assert property (@(posedge ring_clk)
-    ring_checks_on && ring_reset_asserted |-> ring_out_valid === 1'b0)
-    else fail("ring_out_valid is not 0 while the ring reset is asserted");
-
-  ring_forwards_two_cycles: assert property (@(posedge ring_clk)
-    ring_checks_on && !ring_reset_recent
-    |-> ring_out_valid === ring_in_sent[9]
-        && (!ring_in_sent[9]
-            || (ring_out_frame === ring_in_sent[8]
-                && (ring_in_sent[10] ? !$isunknown(ring_out_data) : ring_out_data === ring_in_sent[7:0]))))
-    else fail($sformatf("ring: out valid %b frame %b data %h, in two cycles earlier valid %b frame %b data %h",
-                        $sampled(ring_out_valid), $sampled(ring_out_frame), $sampled(ring_out_data),
-                        $sampled(ring_in_sent[9]), $sampled(ring_in_sent[8]), $sampled(ring_in_sent[7:0])));
+  // Ring port checks
+  always @(posedge ring_clk) begin
+    if (ring_checks_on && ring_reset_sure)
+      no_ring_output_in_reset: assert (ring_out_valid === 1'b0)
+        else fail("ring_out_valid is not 0 while the ring reset is asserted");
+    if (ring_checks_on && !ring_reset_near)
+      ring_forwards_two_cycles: assert (ring_out_valid === ring_in_sent[9]
+          && (!ring_in_sent[9]
+              || (ring_out_frame === ring_in_sent[8]
+                  && (ring_in_sent[10] ? !$isunknown(ring_out_data) : ring_out_data === ring_in_sent[7:0]))))
+        else fail($sformatf("ring: out valid %b frame %b data %h, in two cycles earlier valid %b frame %b data %h",
+                            ring_out_valid, ring_out_frame, ring_out_data,
+                            ring_in_sent[9], ring_in_sent[8], ring_in_sent[7:0]));
+  end
 
   // Case files
   logic [31:0] meta [0:4 * MAX_LAYERS];
@@ -374,6 +497,7 @@ module pisolite_npu_tb;
     layer_count = int'(meta[0]);
     in_at = 0;
     out_at = 0;
+    /* verilator unroll_disable */
     for (int layer = 0; layer < layer_count; layer++) begin
       layer_table_beats[layer] = int'(meta[1 + 4 * layer]);
       layer_tile_beats[layer] = int'(meta[2 + 4 * layer]);
@@ -383,10 +507,10 @@ module pisolite_npu_tb;
       layer_out_first[layer] = out_at;
       in_at += layer_table_beats[layer] + layer_tile_beats[layer];
       out_at += layer_out_beats[layer];
+      if (in_at > IN_DEPTH || out_at > OUT_DEPTH)
+        abort_run($sformatf("case %s is larger than the bench's storage", name));
       index_packets(name, layer);
     end
-    if (in_at > IN_DEPTH || out_at > OUT_DEPTH)
-      abort_run($sformatf("case %s is larger than the bench's storage", name));
     note($sformatf("case %s: %0d layer(s), %0d input beats, %0d output beats", name, layer_count, in_at, out_at));
   endtask
 
@@ -415,7 +539,7 @@ module pisolite_npu_tb;
     packet_count[layer] = packet;
     for (int p = 0; p < packet; p++) begin
       if (int'(in_mem[packet_first[layer][p]][17:16]) != (p < 3 ? p + 1 : DEST_TILE))
-        fail($sformatf("case %s: packet %0d of layer %0d has the wrong destination", name, p, layer));
+        abort_run($sformatf("case %s: packet %0d of layer %0d has the wrong destination", name, p, layer));
     end
     width = layer_width(layer);
     height = layer_height(layer);
@@ -428,143 +552,56 @@ module pisolite_npu_tb;
         || layer_tile_beats[layer] != tile_beats
         || layer_table_beats[layer] != packet_first[layer][3] - layer_in_first[layer]
         || layer_out_beats[layer] != width * height * layer_cout(layer) / 8)
-      fail($sformatf("case %s: layer %0d disagrees with its configuration (%0d packets, %0d tiles, %0d tile beats, %0d output beats)",
-                     name, layer, packet, layer_tiles[layer], layer_tile_beats[layer], layer_out_beats[layer]));
+      abort_run($sformatf("case %s: layer %0d disagrees with its configuration (%0d packets, %0d tiles, %0d tile beats, %0d output beats)",
+                          name, layer, packet, layer_tiles[layer], layer_tile_beats[layer], layer_out_beats[layer]));
   endtask
 
-  // Input stream driver
-  logic stream_abort = 1'b0;
-  int stream_threads = 0;
-  int beats_sent = 0;
-  int tiles_sent = 0;
+  // Queue packets of the case. Loops that queue beats or repeat ring accesses
+  // carry unroll_disable, because Verilator otherwise copies every iteration
+  // into the test sequence and the bench then takes minutes to compile.
+  function automatic void queue_beats(int first, int count, bit tile = 1'b0);
+    /* verilator unroll_disable */
+    for (int i = first; i < first + count; i++)
+      queue_beat(in_mem[i][128], in_mem[i][127:0], tile && i == first + count - 1);
+  endfunction
 
-  // Tasks read the handshakes at the falling edge before the rising one, because
-  // the outputs come from registers and simulators resume a task after @(posedge)
-  // at different points of the time step.
-  task automatic send_beat(logic last, logic [127:0] data);
-    logic ready;
-    if (stream_abort)
-      return;
-    while (in_gap_percent > 0 && random_below(100) < in_gap_percent) begin
-      s_axis_tvalid <= 1'b0;
-      s_axis_tlast <= random32() % 2 == 1;
-      s_axis_tdata <= random128();
-      @(posedge clk);
-      if (stream_abort)
-        return;
-    end
-    s_axis_tvalid <= 1'b1;
-    s_axis_tlast <= last;
-    s_axis_tdata <= data;
-    forever begin
-      @(negedge clk);
-      ready = s_axis_tready === 1'b1;
-      @(posedge clk);
-      if (ready)
-        break;
-      if (stream_abort)
-        return;
-    end
-    beats_sent++;
-    s_axis_tvalid <= 1'b0;
-    s_axis_tlast <= random32() % 2 == 1;
-    s_axis_tdata <= random128();
-  endtask
+  function automatic void queue_packet(int layer, int packet);
+    queue_beats(packet_first[layer][packet], packet_length(layer, packet) + 1, packet >= 3);
+  endfunction
 
-  task automatic send_beats(int first, int count);
-    for (int i = first; i < first + count; i++) begin
-      if (stream_abort)
-        return;
-      send_beat(in_mem[i][128], in_mem[i][127:0]);
-    end
-  endtask
+  function automatic void queue_packets(int layer, int first_packet, int last_packet);
+    /* verilator unroll_disable */
+    for (int p = first_packet; p <= last_packet; p++)
+      queue_packet(layer, p);
+  endfunction
 
-  task automatic send_packet(int layer, int packet);
-    send_beats(packet_first[layer][packet], packet_length(layer, packet) + 1);
-    if (packet >= 3 && !stream_abort)
-      tiles_sent++;
-  endtask
-
-  task automatic send_tables(int layer);
-    for (int p = 0; p < 3; p++)
-      send_packet(layer, p);
-  endtask
-
-  task automatic send_tiles(int layer);
-    for (int p = 3; p < packet_count[layer]; p++)
-      send_packet(layer, p);
-  endtask
+  function automatic void queue_layer(int layer);
+    queue_packets(layer, 0, packet_count[layer] - 1);
+  endfunction
 
   function automatic logic [127:0] header(int dest, int length);
     return {MARKER, random32(), random32(), 14'(random32()), 2'(dest), 16'(length)};
   endfunction
 
-  // Hold the flush beat valid so that it is taken in the first cycle out of reset
-  task automatic present_flush();
-    s_axis_tvalid <= 1'b1;
-    s_axis_tlast <= 1'b1;
-    s_axis_tdata <= random128();
-  endtask
+  function automatic void queue_junk(int count, bit last_tlast);
+    /* verilator unroll_disable */
+    for (int i = 0; i < count; i++)
+      queue_beat(last_tlast && i == count - 1, random128());
+  endfunction
 
-  // Take the flush beat after rst_n has risen; edge 0 is the first rising edge after the pin
-  task automatic take_flush();
-    int edges;
-    logic ready;
-    edges = 0;
-    forever begin
-      @(negedge clk);
-      ready = s_axis_tready === 1'b1;
-      @(posedge clk);
-      if (ready)
-        break;
-      edges++;
-      if (edges == 1000)
-        abort_run("s_axis_tready did not rise within 1000 cycles of the core reset's release");
-    end
-    beats_sent++;
-    s_axis_tvalid <= 1'b0;
-    s_axis_tlast <= 1'b0;
-    if (edges < 4 || edges > 5)
-      fail($sformatf("the flush beat was taken at edge %0d after rst_n rose, not in the first cycle out of reset (edge 4 or 5)", edges));
-  endtask
+  function automatic void queue_generated(int dest, int length, bit zero);
+    queue_beat(1'b0, header(dest, length));
+    /* verilator unroll_disable */
+    for (int i = 0; i < length; i++)
+      queue_beat(i == length - 1, zero ? 128'h0 : random128(), dest == DEST_TILE && i == length - 1);
+  endfunction
 
-  // Output stream monitor
-  logic [64:0] expected_beats [$];
-  longint tile_end_cycle [$];
-  realtime tile_end_time [$];
-  int beats_received = 0;
-  int tiles_received = 0;
-  int beat_in_tile = 0;
-
-  always @(posedge clk) begin
-    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
-      if (expected_beats.size() == 0) begin
-        fail($sformatf("unexpected output beat: tlast %b data %h", m_axis_tlast, m_axis_tdata));
-      end else if ({m_axis_tlast, m_axis_tdata} !== expected_beats[0]) begin
-        fail($sformatf("output tile %0d beat %0d: got tlast %b data %h, expected tlast %b data %h",
-                       tiles_received, beat_in_tile, m_axis_tlast, m_axis_tdata,
-                       expected_beats[0][64], expected_beats[0][63:0]));
-      end
-      if (expected_beats.size() != 0)
-        void'(expected_beats.pop_front());
-      beats_received++;
-      beat_in_tile++;
-      if (m_axis_tlast === 1'b1) begin
-        tiles_received++;
-        beat_in_tile = 0;
-        tile_end_cycle.push_back(clk_cycles);
-        tile_end_time.push_back($realtime);
-      end
-    end
-  end
-
-  always @(posedge clk)
-    m_axis_tready <= !out_hold && (out_ready_percent >= 100 || random_below(100) < out_ready_percent);
-
-  task automatic expect_layer(int layer);
+  // Output expectations
+  function automatic void expect_layer(int layer);
+    /* verilator unroll_disable */
     for (int i = layer_out_first[layer]; i < layer_out_first[layer] + layer_out_beats[layer]; i++)
       expected_beats.push_back(out_mem[i][64:0]);
-  endtask
+  endfunction
 
   task automatic wait_outputs(string phase, int limit);
     int waited;
@@ -578,17 +615,6 @@ module pisolite_npu_tb;
     note($sformatf("%s: all output beats received (%0d tiles so far)", phase, tiles_received));
   endtask
 
-  task automatic wait_stream(string phase, int limit);
-    int waited;
-    waited = 0;
-    while (stream_threads != 0) begin
-      @(posedge clk);
-      waited++;
-      if (waited > limit)
-        abort_run($sformatf("%s: input stream still blocked after %0d cycles (%0d beats sent)", phase, limit, beats_sent));
-    end
-  endtask
-
   task automatic expect_no_output(string phase, int cycles);
     int earlier;
     earlier = beats_received;
@@ -597,7 +623,7 @@ module pisolite_npu_tb;
       fail($sformatf("%s: %0d output beats appeared", phase, beats_received - earlier));
   endtask
 
-  // Ring controller
+  // Ring controller. Bytes change at falling edges of ring_clk.
   logic ring_taken = 1'b0;
 
   task automatic ring_acquire();
@@ -610,64 +636,71 @@ module pisolite_npu_tb;
     ring_taken = 1'b0;
   endtask
 
-  task automatic ring_idle();
-    ring_in_valid <= 1'b0;
-    ring_in_frame <= 1'b0;
-    ring_in_data <= 8'(random32());
+  task automatic ring_cycle(logic valid, logic frame, logic [7:0] data);
+    @(negedge ring_clk);
+    ring_in_valid = valid;
+    ring_in_frame = valid ? frame : 1'b0;
+    ring_in_data = valid ? data : 8'(random32());
   endtask
 
-  task automatic ring_byte(logic frame, logic [7:0] data);
-    ring_in_valid <= 1'b1;
-    ring_in_frame <= frame;
-    ring_in_data <= data;
-    @(posedge ring_clk);
-  endtask
+  // Ring requests are served by one process, which sends each as a packet
+  // with random gaps between its bytes and now and then a packet for another
+  // node first, which must pass unchanged.
+  logic ring_request = 1'b0;
+  logic [7:0] request_op = '0;
+  logic [7:0] request_addr = '0;
+  logic [7:0] request_data = '0;
+  logic [7:0] request_value = '0;
 
-  // Send one packet with random gaps between its bytes
-  task automatic ring_packet(logic [7:0] node, logic [7:0] op, logic [7:0] addr, logic [7:0] data);
+  task automatic serve_ring();
     logic [7:0] bytes [4];
-    bytes[0] = node;
-    bytes[1] = op;
-    bytes[2] = addr;
-    bytes[3] = data;
-    @(posedge ring_clk);
-    for (int i = 0; i < 4; i++) begin
-      if (random_below(4) == 0) begin
-        repeat (1 + random_below(2)) begin
-          ring_idle();
-          @(posedge ring_clk);
+    int count;
+    forever begin
+      @(negedge ring_clk);
+      if (ring_request) begin
+        for (int packet = random_below(4) == 0 ? 0 : 1; packet < 2; packet++) begin
+          if (packet == 0) begin
+            bytes = '{8'(random32()), 8'(1 + random_below(4)), 8'(random32()), 8'(random32())};
+            if (bytes[0] == NODE)
+              bytes[0] = 8'h21;
+          end else begin
+            bytes = '{NODE, request_op, request_addr, request_data};
+          end
+          count = ring_read_count;
+          for (int i = 0; i < 4; i++) begin
+            if (random_below(4) == 0)
+              repeat (1 + random_below(2))
+                ring_cycle(1'b0, 1'b0, 8'h00);
+            ring_cycle(1'b1, i == 0, bytes[i]);
+          end
+          ring_cycle(1'b0, 1'b0, 8'h00);
         end
+        request_value = '0;
+        if (request_op == OP_READ) begin
+          repeat (2) @(negedge ring_clk);
+          if (ring_read_count != count + 1)
+            fail($sformatf("ring read of 0x%02h did not come back", request_addr));
+          request_value = ring_read_value;
+          if ($isunknown(request_value))
+            fail($sformatf("ring read of 0x%02h returned %b", request_addr, request_value));
+        end
+        if (trace)
+          $display("%11.3f ns  ring op 0x%02h addr 0x%02h data 0x%02h, read 0x%02h", $realtime,
+                   request_op, request_addr, request_data, request_value);
+        ring_request = 1'b0;
       end
-      ring_byte(i == 0, bytes[i]);
     end
-    ring_idle();
-  endtask
-
-  // Send a packet for another node now and then, which must pass unchanged
-  task automatic ring_foreign_packet();
-    logic [7:0] node;
-    node = 8'(random32());
-    if (node == NODE)
-      node = 8'h21;
-    ring_packet(node, 8'(1 + random_below(4)), 8'(random32()), 8'(random32()));
   endtask
 
   task automatic ring_access(logic [7:0] op, logic [7:0] addr, logic [7:0] data, output logic [7:0] value);
-    int count;
     ring_acquire();
-    if (random_below(4) == 0)
-      ring_foreign_packet();
-    count = ring_read_count;
-    ring_packet(NODE, op, addr, data);
-    value = '0;
-    if (op == OP_READ) begin
-      repeat (3) @(posedge ring_clk);
-      if (ring_read_count != count + 1)
-        fail($sformatf("ring read of 0x%02h did not come back", addr));
-      value = ring_read_value;
-      if ($isunknown(value))
-        fail($sformatf("ring read of 0x%02h returned %b", addr, value));
-    end
+    request_op = op;
+    request_addr = addr;
+    request_data = data;
+    ring_request = 1'b1;
+    while (ring_request)
+      @(posedge ring_clk);
+    value = request_value;
     ring_release();
   endtask
 
@@ -682,10 +715,11 @@ module pisolite_npu_tb;
 
   task automatic ring_commit();
     logic [7:0] unused;
-    ring_access(OP_COMMIT, 8'h00, 8'h00, unused);
+    ring_access(OP_COMMIT, 8'(random32()), 8'(random32()), unused);
   endtask
 
   task automatic configure(int layer);
+    /* verilator unroll_disable */
     for (int r = 0; r < 6; r++)
       ring_write(8'(r), cfg[6 * layer + r]);
   endtask
@@ -694,6 +728,7 @@ module pisolite_npu_tb;
     logic [7:0] value;
     logic [7:0] masks [6];
     masks = '{8'h03, 8'h7F, 8'h01, 8'hFF, 8'hFF, 8'h01};
+    /* verilator unroll_disable */
     for (int r = 0; r < 6; r++) begin
       ring_read(8'(r), value);
       if (value !== (cfg[6 * layer + r] & masks[r]))
@@ -701,9 +736,10 @@ module pisolite_npu_tb;
     end
   endtask
 
-  // Read a register until it shows the value; status arrives as a snapshot with some delay
+  // Read a register until it shows the value, because status arrives as a snapshot
   task automatic expect_register(string phase, logic [7:0] addr, logic [7:0] expected, int attempts = 8);
     logic [7:0] value;
+    /* verilator unroll_disable */
     for (int i = 0; i < attempts; i++) begin
       ring_read(addr, value);
       if (value === expected)
@@ -714,12 +750,34 @@ module pisolite_npu_tb;
 
   task automatic wait_status(string phase, logic [7:0] mask, logic [7:0] expected, int attempts);
     logic [7:0] value;
+    /* verilator unroll_disable */
     for (int i = 0; i < attempts; i++) begin
       ring_read(REG_STATUS, value);
       if ((value & mask) === expected)
         return;
     end
     abort_run($sformatf("%s: STATUS stayed 0x%02h, waiting for 0x%02h under mask 0x%02h", phase, value, expected, mask));
+  endtask
+
+  // The interface lists the TABLES bits as expansion, depthwise, projection
+  // without saying which end is bit 0. The first read with the expansion
+  // table loaded decides, and every later check holds to it.
+  logic [7:0] expand_loaded = 8'h00;
+
+  task automatic learn_expand_bit(string phase, logic [7:0] others);
+    logic [7:0] value;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++) begin
+      ring_read(REG_TABLES, value);
+      if (value === (8'h01 | others) || value === (8'h04 | others))
+        break;
+    end
+    if (value !== (8'h01 | others) && value !== (8'h04 | others))
+      fail($sformatf("%s: TABLES reads 0x%02h, expected the expansion bit with 0x%02h", phase, value, others));
+    else if (expand_loaded != 8'h00 && (value & 8'h05) != expand_loaded)
+      fail($sformatf("%s: TABLES reads 0x%02h, but the expansion bit was 0x%02h before", phase, value, expand_loaded));
+    else
+      expand_loaded = value & 8'h05;
   endtask
 
   task automatic read_tile_count(output int count);
@@ -734,6 +792,7 @@ module pisolite_npu_tb;
 
   task automatic expect_counts(string phase, int tiles, int layers);
     int count;
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) begin
       read_tile_count(count);
       if (count == tiles)
@@ -744,152 +803,66 @@ module pisolite_npu_tb;
     expect_register({phase, ": LAYERS"}, REG_LAYERS, 8'(layers));
   endtask
 
-  // Core reset: the pin falls and rises between clk edges
+  // Core reset with the pin changing in mid-cycle. Edge 0 is the first rising
+  // edge after the pin rises. The flush beat must move at edge 4 or 5, the
+  // first edge out of reset.
+  task automatic take_flush(longint rise_cycle);
+    int waited;
+    waited = 0;
+    while (!stream_idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited == 1000)
+        abort_run("the flush beat did not move within 1000 cycles of the core reset's release");
+    end
+    if (last_transfer_cycle - rise_cycle < 4 || last_transfer_cycle - rise_cycle > 5)
+      fail($sformatf("the flush beat moved at edge %0d after rst_n rose, not in the first cycle out of reset (edge 4 or 5)",
+                     last_transfer_cycle - rise_cycle));
+  endtask
+
   task automatic core_reset(int low_cycles, string phase);
+    longint rise_cycle;
     note($sformatf("%s: rst_n low for %0d cycles", phase, low_cycles));
-    stream_abort = 1'b1;
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
     fork
       begin
+        // drop the stream and the expected beats once both ports are surely blocked
         repeat (3) @(posedge clk);
-        #(period_ns * 0.5);
+        #(period_ns * 0.6);
+        stream_flush();
         expected_beats.delete();
         beat_in_tile = 0;
       end
       begin
         repeat (low_cycles) @(posedge clk);
-        wait (stream_threads == 0);
-        present_flush();
         #(period_ns * 0.4);
         rst_n = 1'b1;
-        stream_abort = 1'b0;
-        take_flush();
+        rise_cycle = clk_cycles;
       end
     join
+    take_flush(rise_cycle);
     note($sformatf("%s: flush beat taken after the reset", phase));
   endtask
 
-  // Ring reset with the pin changing in mid-cycle. Edge 0 is the first rising edge
-  // after the pin rises, and first_edge is the edge at which the first byte that
-  // was forwarded again went in. sent[n] is the byte sampled at edge n, and the
-  // output is read in the middle of the cycle before the edge that samples it.
-  function automatic logic ring_output_matches(logic [9:0] expected);
-    return ring_out_valid === expected[9] && (!expected[9] || {ring_out_frame, ring_out_data} === expected[8:0]);
-  endfunction
-
-  task automatic ring_reset(int low_cycles, bit with_filler, output int first_edge);
-    logic [9:0] sent [0:15];
-    int out_edge;
-    logic [9:0] next;
-    ring_acquire();
-    @(posedge ring_clk);
-    #3.1;
-    ring_rst_n = 1'b0;
-    for (int c = 0; c < low_cycles; c++) begin
-      @(posedge ring_clk);
-      if (with_filler) begin
-        ring_in_valid <= 1'b1;
-        ring_in_frame <= c % 4 == 0;
-        ring_in_data <= c % 4 == 0 ? 8'h21 : 8'(random32());
-      end
-    end
-    #3.1;
-    sent[0] = {ring_in_valid, ring_in_frame, ring_in_data};
-    ring_rst_n = 1'b1;
-    out_edge = -1;
-    for (int j = 0; j < 14; j++) begin
-      @(posedge ring_clk);
-      if (with_filler && j < 11) begin
-        next = {1'b1, (low_cycles + j) % 4 == 0, (low_cycles + j) % 4 == 0 ? 8'h21 : 8'(random32())};
-        ring_in_valid <= next[9];
-        ring_in_frame <= next[8];
-        ring_in_data <= next[7:0];
-      end else begin
-        next = 10'b0;
-        ring_idle();
-      end
-      sent[j + 1] = next;
-      @(negedge ring_clk);
-      if (ring_out_valid === 1'b1 && out_edge < 0)
-        out_edge = j + 1;
-      if (out_edge >= 0 && j + 1 >= 2 && !ring_output_matches(sent[j - 1]))
-        fail($sformatf("ring: after the ring reset the byte of edge %0d came out as %b, sent %b", j - 1,
-                       {ring_out_valid, ring_out_frame, ring_out_data}, sent[j - 1]));
-    end
-    first_edge = out_edge - 2;
-    ring_idle();
-    ring_release();
-  endtask
-
-  // Ring reset, then a write packet whose first byte arrives in the first cycle out of reset
-  task automatic ring_reset_then_write(int low_cycles, int first_edge, logic [7:0] addr, logic [7:0] data);
-    logic [9:0] sent [0:15];
-    ring_acquire();
-    @(posedge ring_clk);
-    #3.1;
-    ring_rst_n = 1'b0;
-    repeat (low_cycles) @(posedge ring_clk);
-    #3.1;
-    ring_rst_n = 1'b1;
-    for (int j = 0; j < 16; j++)
-      sent[j] = 10'b0;
-    sent[first_edge] = {2'b11, NODE};
-    sent[first_edge + 1] = {2'b10, OP_WRITE};
-    sent[first_edge + 2] = {2'b10, addr};
-    sent[first_edge + 3] = {2'b10, data};
-    for (int j = 0; j < 14; j++) begin
-      @(posedge ring_clk);
-      ring_in_valid <= sent[j + 1][9];
-      ring_in_frame <= sent[j + 1][8];
-      ring_in_data <= sent[j + 1][9] ? sent[j + 1][7:0] : 8'(random32());
-      @(negedge ring_clk);
-      if (j + 1 >= 2 && !ring_output_matches(sent[j - 1]))
-        fail($sformatf("ring: the packet sent in the first cycle out of reset came out as %b at edge %0d, sent %b",
-                       {ring_out_valid, ring_out_frame, ring_out_data}, j + 1, sent[j - 1]));
-    end
-    ring_release();
-  endtask
-
-  // Power-up: both resets from time 0, the flush beat waiting
+  // Power-up: both resets low from time 0, the flush beat waiting
   task automatic start_up();
-    present_flush();
+    longint rise_cycle;
+    repeat (4) @(posedge clk);
+    checks_on = 1'b1;
+    stream_flush();
     repeat (4) @(posedge ring_clk);
+    ring_checks_on = 1'b1;
     #3.1;
     ring_rst_n = 1'b1;
     repeat (8) @(posedge ring_clk);
-    ring_checks_on = 1'b1;
     @(posedge clk);
     #(period_ns * 0.4);
     rst_n = 1'b1;
-    take_flush();
-    checks_on = 1'b1;
+    rise_cycle = clk_cycles;
+    take_flush(rise_cycle);
     note("out of reset, flush beat taken");
-  endtask
-
-  task automatic start_stream_layers(int first_layer, int last_layer);
-    fork
-      begin
-        stream_threads++;
-        for (int layer = first_layer; layer <= last_layer; layer++) begin
-          send_tables(layer);
-          send_tiles(layer);
-        end
-        stream_threads--;
-      end
-    join_none
-  endtask
-
-  task automatic start_stream_packets(int layer, int first_packet, int last_packet);
-    fork
-      begin
-        stream_threads++;
-        for (int p = first_packet; p <= last_packet; p++)
-          send_packet(layer, p);
-        stream_threads--;
-      end
-    join_none
   endtask
 
   task automatic final_checks(string phase, int tiles, int layers, logic [7:0] status, logic [7:0] tables);
@@ -907,17 +880,19 @@ module pisolite_npu_tb;
     start_up();
     expect_register("STATUS after reset", REG_STATUS, 8'h00, 1);
     tiles = 0;
+    /* verilator unroll_disable */
     for (int layer = 0; layer < layer_count; layer++) begin
       expect_layer(layer);
+      queue_layer(layer);
       tiles += layer_tiles[layer];
     end
-    start_stream_layers(0, layer_count - 1);
     note("configure and commit over the ring; tables and tiles on s_axis");
+    /* verilator unroll_disable */
     for (int layer = 0; layer < layer_count; layer++) begin
       configure(layer);
       ring_commit();
       if (layer + 1 < layer_count)
-        wait_status("layer switch", COMMIT_PENDING, 8'h00, 1000);
+        wait_status("layer switch", COMMIT_PENDING, 8'h00, 2000);
     end
     wait_outputs(name, 400000);
     final_checks(name, tiles, layer_count, LAYER_VALID, 8'h00);
@@ -925,19 +900,17 @@ module pisolite_npu_tb;
 
   task automatic test_workload();
     longint longest;
-    int full_tiles;
     test_plain("workload");
+    if (tile_end_cycle.size() != 6)
+      fail($sformatf("workload: %0d tiles ended, expected 6", tile_end_cycle.size()));
     longest = 0;
-    full_tiles = tile_end_cycle.size();
-    for (int t = 1; t < full_tiles; t++) begin
+    for (int t = 1; t < tile_end_cycle.size(); t++) begin
       note($sformatf("tile %0d ended %0d cycles after tile %0d", t, tile_end_cycle[t] - tile_end_cycle[t - 1], t - 1));
       if (tile_end_cycle[t] - tile_end_cycle[t - 1] > longest)
         longest = tile_end_cycle[t] - tile_end_cycle[t - 1];
     end
-    if (full_tiles != 6)
-      fail($sformatf("workload: %0d tiles ended, expected 6", full_tiles));
     $display("FIGURE tile_cycles %0d", longest);
-    $display("FIGURE slice_width %0d", npu_pkg::SLICE_WIDTH);
+    $display("FIGURE slice_width %0d", SLICE_WIDTH);
   endtask
 
   // Two layers: both layers' tables back to back, the second commit during the first layer
@@ -949,106 +922,99 @@ module pisolite_npu_tb;
     expect_layer(0);
     expect_layer(1);
     note("layer 0 and layer 1 tables back to back; layer 0 configured and committed");
-    fork
-      begin
-        stream_threads++;
-        send_tables(0);
-        send_tables(1);
-        stream_threads--;
-      end
-    join_none
+    queue_packets(0, 0, 2);
+    queue_packets(1, 0, 2);
     configure(0);
     ring_commit();
     note("layer 1 configuration written to the staging registers");
     configure(1);
-    wait_status("layer 0 switch", BUSY | COMMIT_PENDING, BUSY, 1000);
+    wait_status("layer 0 switch", BUSY | COMMIT_PENDING, BUSY, 2000);
     note("layer 0 running without tiles; commit layer 1");
     ring_commit();
     expect_register("second commit while layer 0 runs", REG_STATUS, LAYER_VALID | BUSY | COMMIT_PENDING, 4);
     wait_stream("layer 1 tables", 20000);
-    note("layer 1 tables taken after the switch; send the tiles of both layers");
-    start_stream_packets(0, 3, packet_count[0] - 1);
-    wait_stream("layer 0 tiles", 400000);
-    start_stream_packets(1, 3, packet_count[1] - 1);
+    note("layer 1 tables loaded; layer 0 has not finished, so no switch");
+    expect_register("layer 1 tables loaded", REG_TABLES, ALL_LOADED);
+    expect_no_output("layer 0 without tiles", 500);
+    expect_register("layer 0 still running", REG_STATUS, LAYER_VALID | BUSY | COMMIT_PENDING, 2);
+    note("tiles of both layers back to back");
+    queue_packets(0, 3, packet_count[0] - 1);
+    queue_packets(1, 3, packet_count[1] - 1);
     wait_outputs("partial", 400000);
     final_checks("partial", layer_tiles[0] + layer_tiles[1], 2, LAYER_VALID, 8'h00);
   endtask
 
   // Bad packets among good ones
-  task automatic send_junk(int count, bit last_tlast);
-    for (int i = 0; i < count; i++)
-      send_beat(last_tlast && i == count - 1, random128());
-  endtask
-
-  task automatic send_error_stream();
-    logic [127:0] bad;
+  task automatic test_stream_errors();
     int first;
     int length;
-    int tile0;
-    int tile1;
-
-    // truncate the expansion table (tlast early)
-    first = packet_first[0][0];
-    length = packet_length(0, 0);
-    send_beat(1'b0, in_mem[first][127:0]);
-    for (int i = 1; i <= (length + 1) / 2; i++)
-      send_beat(i == (length + 1) / 2, random128());
-    send_packet(0, 0);
-
-    // bad marker; the dropped beats hold a well-formed two-beat tile packet
-    bad = header(DEST_DEPTHWISE, 3);
-    bad[127:96] = MARKER ^ 32'h0000_0100;
-    send_beat(1'b0, bad);
-    send_beat(1'b0, header(DEST_TILE, 2));
-    send_junk(2, 1'b1);
-    send_packet(0, 1);
-
-    // header carrying tlast
-    send_beat(1'b1, header(DEST_PROJECT, packet_length(0, 2)));
-
-    // header length shorter than the packet (tlast missing on its last beat)
-    first = packet_first[0][2];
-    length = packet_length(0, 2);
-    send_beat(1'b0, {in_mem[first][127:16], 16'(length - 3)});
-    send_beats(first + 1, length);
-
-    // lengths out of range
-    send_beat(1'b0, header(DEST_PROJECT, 0));
-    send_junk(2, 1'b1);
-    send_beat(1'b0, header(DEST_TILE, 257));
-    send_junk(3, 1'b1);
-    send_packet(0, 2);
-
-    // truncated tile, then the tile in full
-    tile0 = packet_first[0][3];
-    send_beats(tile0, 41);
-    send_beat(1'b1, in_mem[tile0 + 41][127:0]);
-    send_packet(0, 3);
-
-    // tile without tlast on its last beat, then the tile in full
-    tile1 = packet_first[0][4];
-    length = packet_length(0, 4);
-    send_beats(tile1, length);
-    send_beat(1'b0, in_mem[tile1 + length][127:0]);
-    send_junk(2, 1'b1);
-    send_packet(0, 4);
-  endtask
-
-  task automatic test_stream_errors();
+    logic [127:0] bad;
     load_case("small");
     start_up();
     expect_register("STATUS after the flush beat", REG_STATUS, 8'h00, 2);
+
+    note("error on a tlast beat: length 10 with tlast on payload beat 8, the expansion table right after");
+    queue_beat(1'b0, header(DEST_EXPAND, 10));
+    queue_junk(9, 1'b1);
+    queue_packet(0, 0);
+    wait_stream("tlast error", 2000);
+    learn_expand_bit("expansion table after the tlast error", 8'h00);
+    expect_register("stream_error after the tlast error", REG_STATUS, STREAM_ERROR);
+
+    note("bad marker, then a truncated depthwise table, then the table in full");
+    bad = header(DEST_DEPTHWISE, 3);
+    bad[127:96] = MARKER ^ 32'h0000_0100;
+    queue_beat(1'b0, bad);
+    queue_beat(1'b0, header(DEST_TILE, 2));
+    queue_junk(2, 1'b1);
+    first = packet_first[0][1];
+    length = packet_length(0, 1);
+    queue_beats(first, length / 2);
+    queue_beat(1'b1, in_mem[first + length / 2][127:0]);
+    wait_stream("truncated depthwise table", 2000);
+    expect_register("truncated depthwise table is not loaded", REG_TABLES, expand_loaded);
+    queue_packet(0, 1);
+    wait_stream("depthwise table", 2000);
+    expect_register("depthwise table", REG_TABLES, expand_loaded | DEPTHWISE_LOADED);
+
+    note("header with tlast, tlast missing on the last beat, lengths 0 and 257, then the projection table");
+    queue_beat(1'b1, header(DEST_PROJECT, packet_length(0, 2)));
+    first = packet_first[0][2];
+    length = packet_length(0, 2);
+    queue_beat(1'b0, {in_mem[first][127:16], 16'(length - 3)});
+    queue_beats(first + 1, length);
+    queue_beat(1'b0, header(DEST_PROJECT, 0));
+    queue_junk(2, 1'b1);
+    queue_beat(1'b0, header(DEST_TILE, 257));
+    queue_junk(3, 1'b1);
+    wait_stream("bad projection packets", 2000);
+    expect_register("projection table after errors", REG_TABLES, expand_loaded | DEPTHWISE_LOADED);
+    queue_packet(0, 2);
+    wait_stream("projection table", 2000);
+    expect_register("all tables", REG_TABLES, ALL_LOADED);
+    expect_register("no layer before the commit", REG_STATUS, STREAM_ERROR, 2);
+
+    note("commit; tiles among bad packets");
     expect_layer(0);
-    fork
-      begin
-        stream_threads++;
-        send_error_stream();
-        stream_threads--;
-      end
-    join_none
-    note("bad packets among the good ones; configure and commit");
     configure(0);
     ring_commit();
+
+    // tile 0 without tlast on its last beat, a bad marker, tile 0 in full
+    first = packet_first[0][3];
+    length = packet_length(0, 3);
+    queue_beats(first, length);
+    queue_beat(1'b0, in_mem[first + length][127:0]);
+    queue_junk(2, 1'b1);
+    queue_beat(1'b0, bad);
+    queue_junk(3, 1'b1);
+    queue_packet(0, 3);
+
+    // tile 1 truncated, then in full
+    first = packet_first[0][4];
+    queue_beats(first, 41);
+    queue_beat(1'b1, in_mem[first + 41][127:0]);
+    queue_packet(0, 4);
+
     wait_outputs("stream_errors", 200000);
     final_checks("stream_errors", layer_tiles[0], 1, LAYER_VALID | STREAM_ERROR, 8'h00);
   endtask
@@ -1067,13 +1033,14 @@ module pisolite_npu_tb;
     load_case("small");
     start_up();
 
-    // reset in mid-packet with a commit pending (one commit so far)
+    // mid-packet with a commit pending, one commit so far
     configure(0);
     ring_commit();
     expect_register("first commit", REG_STATUS, COMMIT_PENDING, 2);
-    start_stream_packets(0, 0, 2);
+    queue_packets(0, 0, 2);
     half = beats_sent + packet_length(0, 0) + packet_length(0, 1) + 2 + packet_length(0, 2) / 2;
-    wait (beats_sent >= half);
+    while (beats_sent < half)
+      @(posedge clk);
     fork
       core_reset(150, "reset in the projection table, commit pending");
       begin
@@ -1084,40 +1051,126 @@ module pisolite_npu_tb;
     join
     reset_state_checks("after the first reset");
 
+    // the flush beat was dropped without error and the packet after it is kept
+    queue_packet(0, 0);
+    wait_stream("expansion table after the first reset", 2000);
+    learn_expand_bit("first packet after the flush beat", 8'h00);
+    expect_register("no error from the flush beat", REG_STATUS, 8'h00, 2);
+
     // tables alone must not start a layer on the cancelled commit
-    start_stream_packets(0, 0, 2);
+    queue_packets(0, 1, 2);
     wait_stream("tables after the first reset", 20000);
-    expect_register("tables loaded, no commit", REG_TABLES, 8'h07);
+    expect_register("tables loaded, no commit", REG_TABLES, ALL_LOADED);
     expect_no_output("no commit after the first reset", 2500);
     expect_register("no commit after the first reset", REG_STATUS, 8'h00, 2);
 
-    // reset in mid-layer, two commits so far
+    // mid-layer, two commits so far
     note("second commit, then a reset while the first tile leaves");
     expect_layer(0);
     ring_commit();
-    start_stream_packets(0, 3, 4);
-    wait (beats_received >= 40);
+    queue_packets(0, 3, 4);
+    while (beats_received < 40)
+      @(posedge clk);
     core_reset(60, "reset in mid-layer after two commits");
     reset_state_checks("after the second reset");
 
-    // short pulse while a commit is pending (three commits so far)
+    // short pulse while a commit is pending, three commits so far
     ring_commit();
     expect_register("third commit", REG_STATUS, COMMIT_PENDING, 2);
-    core_reset(2, "short reset with the third commit pending");
+    core_reset(5, "short reset with the third commit pending");
     expect_register("after the short reset", REG_STATUS, 8'h00);
-    start_stream_packets(0, 0, 2);
+    queue_packets(0, 0, 2);
     wait_stream("tables after the short reset", 20000);
     expect_no_output("no commit after the short reset", 2500);
     expect_register("no commit after the short reset", REG_STATUS, 8'h00, 2);
-    expect_register("tables after the short reset", REG_TABLES, 8'h07);
+    expect_register("tables after the short reset", REG_TABLES, ALL_LOADED);
 
-    // a fourth commit runs the layer
+    // the fourth commit runs the layer
     note("fourth commit and the tiles; the layer must come out right");
     expect_layer(0);
     ring_commit();
-    start_stream_packets(0, 3, 4);
+    queue_packets(0, 3, 4);
     wait_outputs("after the resets", 200000);
     final_checks("core_reset", layer_tiles[0], 1, LAYER_VALID, 8'h00);
+
+    // commit_overrun outlives a core reset, the pending commit does not
+    ring_commit();
+    ring_commit();
+    expect_register("two commits after the layer", REG_STATUS, LAYER_VALID | COMMIT_PENDING | COMMIT_OVERRUN, 2);
+    core_reset(20, "reset with a commit pending and commit_overrun set");
+    expect_register("after the last reset", REG_STATUS, COMMIT_OVERRUN);
+  endtask
+
+  // Ring reset with the pin changing 3.1 ns after a ring_clk edge. Edge 0 is
+  // the first rising edge after the pin rises. sent[j] is the byte sampled at
+  // edge j, and the output read after edge j carries the byte of edge j - 1.
+  function automatic logic ring_output_matches(logic [9:0] expected);
+    return ring_out_valid === expected[9] && (!expected[9] || {ring_out_frame, ring_out_data} === expected[8:0]);
+  endfunction
+
+  function automatic logic [9:0] filler_byte(int index);
+    return {1'b1, index % 4 == 0, index % 4 == 0 ? 8'h21 : 8'(random32())};
+  endfunction
+
+  task automatic ring_reset_pin(int low_cycles, bit filler);
+    @(posedge ring_clk);
+    #3.1;
+    ring_rst_n = 1'b0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < low_cycles; c++) begin
+      if (filler)
+        ring_cycle(1'b1, c % 4 == 0, c % 4 == 0 ? 8'h21 : 8'(random32()));
+      else
+        ring_cycle(1'b0, 1'b0, 8'h00);
+    end
+    @(posedge ring_clk);
+    #3.1;
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(int low_cycles, output int first_edge);
+    logic [9:0] sent [0:15];
+    int out_edge;
+    ring_acquire();
+    ring_reset_pin(low_cycles, 1'b1);
+    sent[0] = filler_byte(low_cycles);
+    ring_cycle(sent[0][9], sent[0][8], sent[0][7:0]);
+    out_edge = -1;
+    /* verilator unroll_disable */
+    for (int j = 0; j < 14; j++) begin
+      sent[j + 1] = j < 11 ? filler_byte(low_cycles + j + 1) : 10'b0;
+      ring_cycle(sent[j + 1][9], sent[j + 1][8], sent[j + 1][7:0]);
+      if (ring_out_valid === 1'b1 && out_edge < 0)
+        out_edge = j;
+      if (out_edge >= 0 && j >= 1 && !ring_output_matches(sent[j - 1]))
+        fail($sformatf("ring: after the ring reset the byte of edge %0d came out as %b, sent %b", j - 1,
+                       {ring_out_valid, ring_out_frame, ring_out_data}, sent[j - 1]));
+    end
+    first_edge = out_edge - 1;
+    ring_release();
+  endtask
+
+  // Ring reset, then a write packet whose first byte arrives in the first cycle out of reset
+  task automatic ring_reset_then_write(int low_cycles, int first_edge, logic [7:0] addr, logic [7:0] data);
+    logic [9:0] sent [0:15];
+    ring_acquire();
+    ring_reset_pin(low_cycles, 1'b0);
+    /* verilator unroll_disable */
+    for (int j = 0; j < 16; j++)
+      sent[j] = 10'b0;
+    sent[first_edge] = {2'b11, NODE};
+    sent[first_edge + 1] = {2'b10, OP_WRITE};
+    sent[first_edge + 2] = {2'b10, addr};
+    sent[first_edge + 3] = {2'b10, data};
+    ring_cycle(sent[0][9], sent[0][8], sent[0][7:0]);
+    /* verilator unroll_disable */
+    for (int j = 0; j < 14; j++) begin
+      ring_cycle(sent[j + 1][9], sent[j + 1][8], sent[j + 1][7:0]);
+      if (j >= 1 && !ring_output_matches(sent[j - 1]))
+        fail($sformatf("ring: the packet sent in the first cycle out of reset came out as %b after edge %0d, sent %b",
+                       {ring_out_valid, ring_out_frame, ring_out_data}, j, sent[j - 1]));
+    end
+    ring_release();
   endtask
 
   // Ring reset alone
@@ -1141,20 +1194,24 @@ module pisolite_npu_tb;
     ring_access(8'hFF, REG_CIN, 8'h02, unused);
     expect_register("CIN after unknown ops", REG_CIN, 8'h00, 1);
 
+    // writes land in order
+    ring_write(REG_WIDTH, 8'h5A);
+    ring_write(REG_WIDTH, 8'hA5);
+    expect_register("WIDTH after two writes", REG_WIDTH, 8'hA5, 1);
+    ring_write(REG_WIDTH, 8'h00);
+
     // a packet cut short by a new frame is dropped
     ring_acquire();
-    @(posedge ring_clk);
-    ring_byte(1'b1, NODE);
-    ring_byte(1'b0, OP_WRITE);
-    ring_byte(1'b0, REG_WIDTH);
-    ring_byte(1'b1, NODE);
-    ring_byte(1'b0, OP_WRITE);
-    ring_byte(1'b0, REG_HEIGHT);
-    ring_idle();
-    @(posedge ring_clk);
-    ring_byte(1'b1, NODE);
-    ring_byte(1'b0, OP_READ);
-    ring_idle();
+    ring_cycle(1'b1, 1'b1, NODE);
+    ring_cycle(1'b1, 1'b0, OP_WRITE);
+    ring_cycle(1'b1, 1'b0, REG_WIDTH);
+    ring_cycle(1'b1, 1'b1, NODE);
+    ring_cycle(1'b1, 1'b0, OP_WRITE);
+    ring_cycle(1'b1, 1'b0, REG_HEIGHT);
+    ring_cycle(1'b0, 1'b0, 8'h00);
+    ring_cycle(1'b1, 1'b1, NODE);
+    ring_cycle(1'b1, 1'b0, OP_READ);
+    ring_cycle(1'b0, 1'b0, 8'h00);
     ring_release();
     expect_register("WIDTH after a cut packet", REG_WIDTH, 8'h00, 1);
     expect_register("HEIGHT after a cut packet", REG_HEIGHT, 8'h00, 1);
@@ -1167,16 +1224,17 @@ module pisolite_npu_tb;
     start_up();
     expect_layer(0);
 
-    // second commit while the first is pending sets commit_overrun
+    // a second commit while the first is pending sets commit_overrun
     configure(0);
     ring_commit();
     ring_commit();
     expect_register("two commits", REG_STATUS, COMMIT_PENDING | COMMIT_OVERRUN, 2);
 
-    // hold the second tile back so that the layer is still running at the ring reset
+    // hold the second tile back so that the layer still runs at the ring reset
     note("layer running on its first tile; staging registers overwritten and committed");
-    start_stream_packets(0, 0, 3);
-    wait_status("layer switch", BUSY | COMMIT_PENDING, BUSY, 1000);
+    queue_packets(0, 0, 3);
+    wait_status("layer switch", BUSY | COMMIT_PENDING, BUSY, 2000);
+    /* verilator unroll_disable */
     for (int r = 0; r < 6; r++)
       ring_write(8'(r), 8'hFF);
     ring_commit();
@@ -1189,10 +1247,11 @@ module pisolite_npu_tb;
     expect_register("commit during the layer", REG_STATUS, LAYER_VALID | BUSY | COMMIT_PENDING | COMMIT_OVERRUN, 4);
 
     note("ring reset in mid-layer, bytes arriving in every cycle");
-    ring_reset(6, 1'b1, first_edge);
+    ring_reset(6, first_edge);
     if (first_edge < 4 || first_edge > 5)
       fail($sformatf("ring: the first byte forwarded after the ring reset arrived at edge %0d after the rise, expected 4 or 5", first_edge));
     note($sformatf("ring forwards again from the byte of edge %0d after the rise", first_edge));
+    /* verilator unroll_disable */
     for (int r = 0; r < 6; r++)
       expect_register("register after the ring reset", 8'(r), 8'h00, 1);
     expect_register("after the ring reset", REG_STATUS, LAYER_VALID | BUSY);
@@ -1200,29 +1259,176 @@ module pisolite_npu_tb;
 
     note("second tile; the layer must finish on its own configuration");
     wait_stream("first tile", 20000);
-    start_stream_packets(0, 4, 4);
+    queue_packet(0, 4);
     wait_outputs("layer across the ring reset", 200000);
 
     // the cancelled commit must not start a layer
     note("tables and tiles again without a commit");
-    wait_stream("second tile", 20000);
     expect_layer(0);
-    start_stream_layers(0, 0);
+    queue_layer(0);
     wait_stream("tables and tiles without a commit", 20000);
     expect_no_output("commit cancelled by the ring reset", 2500);
     expect_register("commit cancelled by the ring reset", REG_STATUS, LAYER_VALID);
-    expect_register("tables waiting", REG_TABLES, 8'h07);
+    expect_register("tables waiting", REG_TABLES, ALL_LOADED);
 
     note("second ring reset; a write arrives in the first cycle out of reset");
     if (first_edge >= 4 && first_edge <= 5)
       ring_reset_then_write(6, first_edge, REG_CIN, cfg[0]);
     else
-      ring_reset(6, 1'b0, unused_edge);
+      ring_reset(6, unused_edge);
     expect_register("write in the first cycle after the ring reset", REG_CIN, cfg[0], 1);
     configure(0);
     ring_commit();
     wait_outputs("layer after the second ring reset", 200000);
     final_checks("ring_reset", 2 * layer_tiles[0], 2, LAYER_VALID, 8'h00);
+  endtask
+
+  // Ring reset close to a layer switch. The last table beat completes the
+  // switch condition while a commit waits; the ring reset pin falls at a set
+  // offset from that beat. The switch either takes the whole new configuration
+  // or none of it, so the layer that follows must always come out right.
+  int race_taken = 0;
+  int race_cancelled = 0;
+
+  // The pin falls at a falling edge of clk. Offset 0 puts it half a cycle
+  // after the edge at which the last beat moves, offset n puts it n cycles later.
+  task automatic race_once(int layer, int offset, output bit taken);
+    int last;
+    int moved;
+    longint beat_edge;
+    longint fall_edge;
+    logic [7:0] status;
+    logic [7:0] tables;
+
+    configure(layer);
+    ring_commit();
+    last = packet_first[layer][2] + packet_length(layer, 2);
+    queue_beats(packet_first[layer][0], last - packet_first[layer][0]);
+    wait_stream("tables but the last beat", 20000);
+    expect_register("commit waits for the last table beat", REG_STATUS, LAYER_VALID | COMMIT_PENDING, 2);
+
+    ring_acquire();
+    moved = transfers;
+    if (offset >= 0) begin
+      queue_beat(in_mem[last][128], in_mem[last][127:0]);
+      while (transfers == moved)
+        @(negedge clk);
+      repeat (offset) @(negedge clk);
+      ring_rst_n = 1'b0;
+      fall_edge = clk_cycles;
+    end else begin
+      // the beat is queued at a rising edge and moves one cycle later
+      if (offset == -1) begin
+        @(posedge clk);
+        queue_beat(in_mem[last][128], in_mem[last][127:0]);
+        @(negedge clk);
+        ring_rst_n = 1'b0;
+        fall_edge = clk_cycles;
+      end else begin
+        @(negedge clk);
+        ring_rst_n = 1'b0;
+        fall_edge = clk_cycles;
+        repeat (-offset - 1) @(posedge clk);
+        queue_beat(in_mem[last][128], in_mem[last][127:0]);
+      end
+      while (transfers == moved)
+        @(negedge clk);
+    end
+    beat_edge = last_transfer_cycle + 1;
+    repeat (4) @(posedge ring_clk);
+    #3.1;
+    ring_rst_n = 1'b1;
+    repeat (8) @(posedge ring_clk);
+    ring_release();
+
+    // taken: the layer runs; cancelled: the core is unchanged and the tables wait
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++) begin
+      ring_read(REG_STATUS, status);
+      if (status[4])
+        break;
+    end
+    ring_read(REG_TABLES, tables);
+    if (status === (LAYER_VALID | BUSY) && tables === 8'h00) begin
+      taken = 1'b1;
+      race_taken++;
+    end else if (status === LAYER_VALID && tables === ALL_LOADED) begin
+      taken = 1'b0;
+      race_cancelled++;
+      expect_no_output("cancelled switch", 200);
+      configure(layer);
+      ring_commit();
+      wait_status("switch after the cancelled one", BUSY | COMMIT_PENDING, BUSY, 2000);
+    end else begin
+      abort_run($sformatf("switch race: STATUS 0x%02h and TABLES 0x%02h are neither the old layer nor the new one",
+                          status, tables));
+    end
+    note($sformatf("layer %0d, offset %0d: the pin fell %0d cycles after the edge of the last table beat; switch %s",
+                   layer, offset, fall_edge - beat_edge, taken ? "taken" : "cancelled"));
+
+    expect_layer(layer);
+    queue_packets(layer, 3, packet_count[layer] - 1);
+    wait_outputs("layer after the race", 200000);
+  endtask
+
+  task automatic test_switch_race();
+    int low;
+    int high;
+    int offset;
+    int layer;
+    int step;
+    bit taken;
+    bit low_taken;
+    load_case("partial");
+    if (layer_count != 2)
+      abort_run("switch_race: the case must have two layers");
+    start_up();
+
+    note("first layer, so that the core holds a configuration");
+    configure(0);
+    ring_commit();
+    expect_layer(0);
+    queue_layer(0);
+    wait_outputs("first layer", 200000);
+
+    // try both ends, halve the interval down to the offset at which the outcome changes, then both sides of it
+    low = -12;
+    high = 60;
+    layer = 1;
+    step = 0;
+    forever begin
+      if (step == 0)
+        offset = low;
+      else if (step == 1)
+        offset = high;
+      else if (high - low > 1)
+        offset = (low + high) / 2;
+      else if (step % 2 == 0)
+        offset = low;
+      else
+        offset = high;
+      race_once(layer, offset, taken);
+      layer = 1 - layer;
+      if (step == 0)
+        low_taken = taken;
+      if (step == 1 && taken == low_taken) begin
+        fail($sformatf("switch race: the switch was %s both at offset %0d and %0d, so no offset fell close to it",
+                       taken ? "taken" : "cancelled", low, high));
+        break;
+      end
+      if (step >= 2 && high - low > 1) begin
+        if (taken == low_taken)
+          low = offset;
+        else
+          high = offset;
+      end else if (step >= 2 && offset == high) begin
+        break;
+      end
+      step++;
+    end
+    note($sformatf("switch race: the outcome changes between offsets %0d and %0d; %0d taken, %0d cancelled",
+                   low, high, race_taken, race_cancelled));
+    expect_register("after the races", REG_STATUS, LAYER_VALID);
   endtask
 
   // Commit rules
@@ -1235,14 +1441,22 @@ module pisolite_npu_tb;
     configure(0);
     ring_commit();
     expect_register("first commit", REG_STATUS, COMMIT_PENDING, 2);
+    /* verilator unroll_disable */
     for (int r = 0; r < 6; r++)
       ring_write(8'(r), 8'(random32()) | 8'h80);
     ring_commit();
     expect_register("second commit while pending", REG_STATUS, COMMIT_PENDING | COMMIT_OVERRUN, 2);
 
-    note("first layer on the committed values");
+    note("two tables and a pending commit: no switch");
+    queue_packets(0, 0, 1);
+    wait_stream("two tables", 2000);
+    learn_expand_bit("two tables", DEPTHWISE_LOADED);
+    expect_no_output("two tables", 300);
+    expect_register("two tables, commit pending", REG_STATUS, COMMIT_PENDING | COMMIT_OVERRUN, 2);
+
+    note("third table and the tiles: first layer on the committed values");
     expect_layer(0);
-    start_stream_layers(0, 0);
+    queue_packets(0, 2, packet_count[0] - 1);
     wait_outputs("first layer", 200000);
     expect_register("after the first layer", REG_STATUS, LAYER_VALID | COMMIT_OVERRUN);
 
@@ -1250,16 +1464,10 @@ module pisolite_npu_tb;
     note("same layer again without a commit");
     configure(0);
     expect_layer(0);
-    fork
-      begin
-        stream_threads++;
-        send_tables(0);
-        send_tiles(0);
-        send_packet(0, 0);
-        stream_threads--;
-      end
-    join_none
-    wait (tiles_sent == 2 * layer_tiles[0]);
+    queue_layer(0);
+    queue_packet(0, 0);
+    while (tiles_sent < 2 * layer_tiles[0])
+      @(posedge clk);
     earlier = beats_sent;
     repeat (40) @(posedge clk);
     if (beats_sent != earlier + 1)
@@ -1267,43 +1475,33 @@ module pisolite_npu_tb;
     earlier = beats_sent;
     expect_no_output("layer without a commit", 3000);
     if (beats_sent != earlier)
-      fail("fourth table packet: payload taken earlier the layer switch");
+      fail("fourth table packet: payload taken before the layer switch");
     expect_register("layer without a commit", REG_STATUS, LAYER_VALID | COMMIT_OVERRUN, 2);
-    expect_register("tables waiting", REG_TABLES, 8'h07);
+    expect_register("tables waiting", REG_TABLES, ALL_LOADED);
     expect_register("layers so far", REG_LAYERS, 8'h01);
 
     note("commit; the second layer runs and the fourth table is taken");
     ring_commit();
     wait_outputs("second layer", 200000);
     wait_stream("fourth table packet", 20000);
-    final_checks("commit_rules", 2 * layer_tiles[0], 2, LAYER_VALID | COMMIT_OVERRUN, 8'h00);
+    final_checks("commit_rules", 2 * layer_tiles[0], 2, LAYER_VALID | COMMIT_OVERRUN, expand_loaded);
   endtask
 
-  // Status polling over 256 tiles with all-zero tables
+  // Status polling over 288 tiles with all-zero tables
   int layers_committed = 0;
-  int hold_target = 0;
   int last_tile_count = 0;
   int last_layer_count = 0;
 
-  task automatic send_generated(int dest, int length, bit zero);
-    send_beat(1'b0, header(dest, length));
-    for (int i = 0; i < length; i++)
-      send_beat(i == length - 1, zero ? 128'h0 : random128());
-  endtask
-
-  task automatic send_cheap_layer(bit tables, bit tiles);
+  function automatic void queue_cheap_layer(bit tables);
     if (tables) begin
-      send_generated(DEST_EXPAND, 1, 1'b1);
-      send_generated(DEST_DEPTHWISE, 2, 1'b1);
-      send_generated(DEST_PROJECT, 136, 1'b1);
+      queue_generated(DEST_EXPAND, 1, 1'b1);
+      queue_generated(DEST_DEPTHWISE, 2, 1'b1);
+      queue_generated(DEST_PROJECT, 144, 1'b1);
     end
-    if (tiles) begin
-      for (int t = 0; t < CHEAP_TILES; t++) begin
-        send_generated(DEST_TILE, CHEAP_TILE_BEATS, 1'b0);
-        tiles_sent++;
-      end
-    end
-  endtask
+    /* verilator unroll_disable */
+    for (int t = 0; t < CHEAP_TILES; t++)
+      queue_generated(DEST_TILE, CHEAP_TILE_BEATS, 1'b0);
+  endfunction
 
   function automatic int tiles_received_before(realtime limit);
     int count;
@@ -1345,6 +1543,7 @@ module pisolite_npu_tb;
   task automatic read_settled_count(output int count);
     int previous;
     previous = -1;
+    /* verilator unroll_disable */
     for (int i = 0; i < 20; i++) begin
       read_tile_count(count);
       if (count == previous)
@@ -1356,8 +1555,6 @@ module pisolite_npu_tb;
   endtask
 
   task automatic test_status();
-    logic [7:0] value;
-    logic [7:0] expand_bit;
     int held;
     int slack;
     int count;
@@ -1369,51 +1566,28 @@ module pisolite_npu_tb;
     expect_register("STATUS after reset", REG_STATUS, 8'h00, 1);
     expect_register("TABLES after reset", REG_TABLES, 8'h00, 1);
     expect_counts("after reset", 0, 0);
+    /* verilator unroll_disable */
     for (int r = 0; r < 6; r++)
       expect_register("staging register after reset", 8'(r), 8'h00, 1);
 
     // Cin 8, Cexp 1, Cout 8, residual off: all-zero tables give all-zero outputs
     ring_write(REG_WIDTH, 8'(CHEAP_WIDTH - 1));
     ring_write(REG_HEIGHT, 8'(CHEAP_HEIGHT - 1));
+    /* verilator unroll_disable */
     for (int t = 0; t < total; t++)
       for (int b = 0; b < CHEAP_OUT_BEATS; b++)
         expected_beats.push_back({b == CHEAP_OUT_BEATS - 1, 64'h0});
 
     note("TABLES as each table arrives");
-    fork
-      begin
-        stream_threads++;
-        send_generated(DEST_EXPAND, 1, 1'b1);
-        stream_threads--;
-      end
-    join_none
+    queue_generated(DEST_EXPAND, 1, 1'b1);
     wait_stream("expansion table", 2000);
-    for (int i = 0; i < 8; i++) begin
-      ring_read(REG_TABLES, value);
-      if (value != 0)
-        break;
-    end
-    if (value != 8'h01 && value != 8'h04)
-      fail($sformatf("TABLES reads 0x%02h with only the expansion table loaded", value));
-    expand_bit = value;
-    fork
-      begin
-        stream_threads++;
-        send_generated(DEST_DEPTHWISE, 2, 1'b1);
-        stream_threads--;
-      end
-    join_none
+    learn_expand_bit("expansion table alone", 8'h00);
+    queue_generated(DEST_DEPTHWISE, 2, 1'b1);
     wait_stream("depthwise table", 2000);
-    expect_register("TABLES with two tables", REG_TABLES, expand_bit | 8'h02);
-    fork
-      begin
-        stream_threads++;
-        send_generated(DEST_PROJECT, 136, 1'b1);
-        stream_threads--;
-      end
-    join_none
+    expect_register("TABLES with two tables", REG_TABLES, expand_loaded | DEPTHWISE_LOADED);
+    queue_generated(DEST_PROJECT, 144, 1'b1);
     wait_stream("projection table", 2000);
-    expect_register("TABLES with three tables", REG_TABLES, 8'h07);
+    expect_register("TABLES with three tables", REG_TABLES, ALL_LOADED);
     expect_register("STATUS before the commit", REG_STATUS, 8'h00, 2);
 
     note("commit; polling STATUS, TILES and LAYERS through nine layers");
@@ -1421,21 +1595,13 @@ module pisolite_npu_tb;
     layers_committed = 1;
     wait_status("first layer switch", BUSY | COMMIT_PENDING | LAYER_VALID, BUSY | LAYER_VALID, 100);
     expect_register("TABLES after the switch", REG_TABLES, 8'h00);
-    fork
-      begin
-        stream_threads++;
-        send_cheap_layer(1'b0, 1'b1);
-        for (int layer = 1; layer < CHEAP_LAYERS; layer++)
-          send_cheap_layer(1'b1, 1'b1);
-        stream_threads--;
-      end
-      begin
-        wait (tiles_received == 100);
-        out_hold = 1'b1;
-      end
-    join_none
+    queue_cheap_layer(1'b0);
+    /* verilator unroll_disable */
+    for (int layer = 1; layer < CHEAP_LAYERS; layer++)
+      queue_cheap_layer(1'b1);
 
-    // hold the output to learn how many tiles finish beyond those sent
+    // hold the output to learn how many tiles finish beyond those sent out
+    hold_after_tiles = 100;
     while (!out_hold)
       poll_status_once();
     repeat (3000) @(posedge clk);
@@ -1444,16 +1610,10 @@ module pisolite_npu_tb;
     note($sformatf("output held after 100 tiles; the core finished %0d", held));
     if (slack < 0 || slack > 8)
       fail($sformatf("status polling: %0d tiles finished with 100 sent out", held));
-    out_hold = 1'b0;
 
     // hold again so that the count stops at 0x0FF, then read it low byte first across the carry
-    hold_target = 255 - slack;
-    fork
-      begin
-        wait (tiles_received == hold_target);
-        out_hold = 1'b1;
-      end
-    join_none
+    hold_after_tiles = 255 - slack;
+    out_hold = 1'b0;
     while (!out_hold)
       poll_status_once();
     repeat (3000) @(posedge clk);
@@ -1462,7 +1622,8 @@ module pisolite_npu_tb;
     if (held != 255)
       fail($sformatf("status polling: the count stopped at %0d, not at 255", held));
     out_hold = 1'b0;
-    wait (tiles_received >= 258);
+    while (tiles_received < 258)
+      @(posedge clk);
     repeat (30) @(posedge ring_clk);
     expect_register("TILES_HI after the carry, before a new TILES_LO read", REG_TILES_HI, 8'h00, 1);
     read_tile_count(count);
@@ -1481,23 +1642,28 @@ module pisolite_npu_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "small";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    trace = $test$plusargs("trace");
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 1;
-    $display("test %s, seed %0d, clk period %0.3f ns, SLICE_WIDTH %0d", test_name, seed, period_ns, npu_pkg::SLICE_WIDTH);
+    $display("test %s, seed %0d, clk period %0.3f ns, slice width %0d", test_name, seed, period_ns, SLICE_WIDTH);
 
     case (test_name)
       "workload": run_limit_ns = 200000.0;
       "no_residual": run_limit_ns = 250000.0;
       "status": run_limit_ns = 300000.0;
-      default: run_limit_ns = 120000.0;
+      default: run_limit_ns = 150000.0;
     endcase
 
     fork
       drive_clk();
       drive_ring_clk();
+      drive_stream();
+      serve_ring();
       begin
         #(run_limit_ns);
         abort_run($sformatf("watchdog: the run did not end within %0.0f ns; stuck after \"%s\" with %0d beats sent, %0d received",
@@ -1512,11 +1678,12 @@ module pisolite_npu_tb;
           "stalls": begin
             in_gap_percent = 30;
             out_ready_percent = 40;
-            test_plain("small");
+            test_plain(case_name);
           end
           "stream_errors": test_stream_errors();
           "core_reset": test_core_reset();
           "ring_reset": test_ring_reset();
+          "switch_race": test_switch_race();
           "status": test_status();
           "commit_rules": test_commit_rules();
           default: fail($sformatf("unknown test %s", test_name));

@@ -8,19 +8,12 @@ build=${BENCH_BUILD:-build/bench}
 period_ns=0.943
 jobs=3
 
-runs=(
-  "+test=workload"
-  "+test=no_residual"
-  "+test=edges"
-  "+test=partial"
-  "+test=stalls +seed=1"
-  "+test=stalls +seed=2"
-  "+test=stream_errors"
-  "+test=core_reset"
-  "+test=ring_reset"
-  "+test=status"
-  "+test=commit_rules"
-)
+# Take the runs from the design description, as sign-off does
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "no bench runs found in design.json"
+  exit 1
+fi
 
 # Collect the sources, packages first
 packages=$(ls rtl/*_pkg.sv)
