@@ -29,6 +29,61 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# Port budgets that the limits leave open
+# The scan ports keep the functional budget of their chain's clock in func, and the
+# functional ports keep their func budgets in shift, so every port is timed in both modes.
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "cam_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "cam_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,82 @@
+# Flow settings
+
+set design_top pisolite_npu
+set site_name asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# Setup
+set signal_layers M2-M7
+set clock_layers M4-M7
+# The platform leaves M8 and M9 without resistance; these are the extraction rules' values.
+set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Floorplan
+set core_utilization 0.54
+set core_aspect 1.6
+set aspect_range {1.5 1.7}
+set band_density_limit 0.62
+set channel_density_target 0.40
+set slvt_share_limit 0.25
+# Columns of the macro wall from west to east: name, master, instance pattern, the side
+# that its pins face, whether the column stands on the south edge or hangs from the wall
+# top, and which of the sorted matches it takes.
+set wall_columns {
+    {ibuf_a fakeram_256x64     u_ibuf/u_ram_a*/u_macro        east bottom {0 end}}
+    {ibuf_b fakeram_256x64     u_ibuf/u_ram_b*/u_macro        west bottom {0 end}}
+    {exp_0  fakeram_256x128    u_exp_tables/u_ram0/u_macro    east bottom {0 end}}
+    {exp_1  fakeram_256x128    u_exp_tables/u_ram1/u_macro    west bottom {0 end}}
+    {dw_0   fakeram_256x128    u_dw_tables/u_ram0/u_macro     east bottom {0 end}}
+    {dw_1   fakeram_256x128    u_dw_tables/u_ram1/u_macro     west bottom {0 end}}
+    {proj_0 fakeram_256x128    u_proj_tables/u_ram0/u_macro   east bottom {0 end}}
+    {proj_1 fakeram_256x128    u_proj_tables/u_ram1/u_macro   west bottom {0 end}}
+    {psum_a fakeregfile_128x64 u_psum/*                       east top    {0 1}}
+    {psum_b fakeregfile_128x64 u_psum/*                       west top    {2 3}}
+    {obuf   fakeram_256x64     u_obuf/u_ram*/u_macro          west bottom {0 end}}
+}
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
+# Share of the free wall width given to each pin channel, west to east.
+set channel_weights {1.0 1.0 1.0 1.0 1.2 0.8}
+set macro_halo_x 0.432
+set macro_halo_y 0.27
+set tap_distance 25
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_pitch 0.192
+set north_west_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tready}
+set north_east_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tready}
+set west_ports {cam_in_data[*] cam_in_strb[*] cam_in_addr[*] ring_in_data[*] ring_in_valid ring_in_frame}
+set east_ports {cam_out_data[*] cam_out_strb[*] cam_out_addr[*] ring_out_data[*] ring_out_valid ring_out_frame}
+# South ports by channel mouth, counted from west; scan ports follow their chains.
+set south_channel_ports {
+    0 {ring_clk ring_rst_n}
+    2 {clk rst_n scan_en}
+}
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {0.12 0.072 2.16 1.50}
+set strap_m6 {0.288 0.096 4.32 1.504}
+set strap_m7 {0.544 0.192 10.8 2.0}
+set strap_m8 {1.6 1.0 21.6 4.0}
+set strap_m9 {1.6 1.0 21.6 4.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Placement
+# The channel blockages act on top of the placement density. They let the placer fill the
+# channels a little past their start density, because the buffers that placement adds
+# would otherwise all go to the band.
+set place_density 0.61
+set channel_place_density 0.44
+# The repair keeps 100 ps of setup free at the partial-sum write ports, on top of the
+# clock's own 28 ps of uncertainty.
+set setup_uncertainty 28
+set accumulate_margin 100
+
+# Scan
+set scan_chain_count 16
+set ring_scan_chain 15
+set unscanned_cells {u_core_reset_sync/* u_ring_reset_sync/* u_ring_reset_in_core/* u_core_reset_in_ring/*}
