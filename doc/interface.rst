@@ -383,10 +383,13 @@ Layers
 
 A layer runs when three things are true: the previous layer has finished
 (or the engine is idle after a core reset), all three next-layer tables are
-loaded, and a configuration commit is pending. At that clock edge the layer
-switch takes place: the next-layer tables become current, their loaded flags
-clear, the committed configuration becomes the core's configuration, and the
-commit is acknowledged. Every layer needs its own commit, even when its
+loaded, and a configuration commit is pending. The engine takes the
+decision at the clock edge where all three hold, and the layer switch takes
+place at the next edge: the next-layer tables become current, their loaded
+flags clear, the committed configuration becomes the core's configuration,
+and the commit is acknowledged. A switch once decided completes, even when a
+ring reset reaches the core in between, so the core then holds the whole new
+configuration. Every layer needs its own commit, even when its
 configuration equals the last one. Without a commit the engine waits, and a
 fourth table header then holds ``s_axis_tready`` at 0 until the commit arrives.
 

@@ -51,6 +51,8 @@ module npu_depthwise
 
   logic [ACT_WIDTH-1:0] line_upper [WINDOW_COLUMNS][S];
   logic [ACT_WIDTH-1:0] line_lower [WINDOW_COLUMNS][S];
+  logic [ACT_WIDTH-1:0] column_upper [S];
+  logic [ACT_WIDTH-1:0] column_lower [S];
   logic [ACT_WIDTH-1:0] window [S][9];
 
   token_t window_token;
@@ -94,19 +96,33 @@ module npu_depthwise
     end
   end
 
+  // Select the line buffer column of the incoming pixel
+  always_comb begin
+    for (int j = 0; j < S; j++) begin
+      column_upper[j] = '0;
+      column_lower[j] = '0;
+      for (int c = 0; c < WINDOW_COLUMNS; c++) begin
+        if (e_col == 4'(c)) begin
+          column_upper[j] = line_upper[c][j];
+          column_lower[j] = line_lower[c][j];
+        end
+      end
+    end
+  end
+
   // Shift the line buffers and the 3x3 window
   // Window tap k = 3 dy + dx, with dx = 2 the newest column.
   always_ff @(posedge gated_clk) begin
     if (e_valid) begin
       for (int j = 0; j < S; j++) begin
-        line_upper[e_col][j] <= line_lower[e_col][j];
+        line_upper[e_col][j] <= column_lower[j];
         line_lower[e_col][j] <= e_data[ACT_WIDTH*j +: ACT_WIDTH];
         for (int dy = 0; dy < 3; dy++) begin
           window[j][3*dy] <= window[j][3*dy + 1];
           window[j][3*dy + 1] <= window[j][3*dy + 2];
         end
-        window[j][2] <= line_upper[e_col][j];
-        window[j][5] <= line_lower[e_col][j];
+        window[j][2] <= column_upper[j];
+        window[j][5] <= column_lower[j];
         window[j][8] <= e_data[ACT_WIDTH*j +: ACT_WIDTH];
       end
     end

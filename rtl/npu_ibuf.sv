@@ -228,12 +228,32 @@ module npu_ibuf (
     end
   end
 
+`ifndef SYNTHESIS
+  // Start the checks once the reset has held for three cycles, because the
+  // state before the first reset is unknown
+  logic [1:0] reset_cycles;
+  logic checks_on;
+
+  initial begin
+    reset_cycles = 2'd0;
+  end
+
+  always @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset === 1'b1 ? reset_cycles + 2'd1 : 2'd0;
+    end
+  end
+
+  assign checks_on = reset_cycles == 2'd3;
+
   // The stream input only writes a free buffer, which is never read
   property write_only_free_buffer;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !checks_on)
       tile_wr_en |-> !full[write_buffer];
   endproperty
 
   assert property (write_only_free_buffer);
+
+`endif
 
 endmodule

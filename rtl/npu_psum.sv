@@ -105,9 +105,27 @@ module npu_psum
     assign final_sum[PSUM_WIDTH*i +: PSUM_WIDTH] = accumulated[i];
   end
 
+`ifndef SYNTHESIS
+  // Start the checks once the reset has held for three cycles, because the
+  // state before the first reset is unknown
+  logic [1:0] reset_cycles;
+  logic checks_on;
+
+  initial begin
+    reset_cycles = 2'd0;
+  end
+
+  always @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset === 1'b1 ? reset_cycles + 2'd1 : 2'd0;
+    end
+  end
+
+  assign checks_on = reset_cycles == 2'd3;
+
   // Every write lands within four cycles of the read of its word
   property write_follows_read;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !checks_on)
       (write_en && !$past(request_first, 3)) |->
         ($past(read_en, 2) && $past(read_addr, 2) == write_addr)
         || ($past(read_en, 3) && $past(read_addr, 3) == write_addr)
@@ -118,10 +136,12 @@ module npu_psum
 
   // A word is never read and written in one cycle
   property no_read_write_collision;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !checks_on)
       !(read_en && write_en && read_addr == write_addr);
   endproperty
 
   assert property (no_read_write_collision);
+
+`endif
 
 endmodule

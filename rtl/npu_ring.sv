@@ -281,10 +281,13 @@ module npu_ring
 
   assign cfg_pending = armed && request_in_core && !acknowledge && !ring_reset_in_core && !reset;
 
+  // Act on cfg_take alone. It comes a cycle after the sequencer saw
+  // cfg_pending, and a ring reset can drop cfg_pending in that cycle while the
+  // tables switch anyway. The committed copy still holds then.
   always_ff @(posedge clk) begin
     if (reset || ring_reset_in_core) begin
       acknowledge <= 1'b0;
-    end else if (cfg_take && cfg_pending) begin
+    end else if (cfg_take) begin
       acknowledge <= 1'b1;
     end else if (!request_in_core) begin
       acknowledge <= 1'b0;
@@ -296,7 +299,7 @@ module npu_ring
     if (reset) begin
       core_config <= '0;
       core_config_valid <= 1'b0;
-    end else if (cfg_take && cfg_pending) begin
+    end else if (cfg_take) begin
       core_config <= committed;
       core_config_valid <= 1'b1;
     end
@@ -370,9 +373,42 @@ module npu_ring
     end
   end
 
+`ifndef SYNTHESIS
+  // Start the checks once each reset has held for three cycles, because the
+  // state before the first reset is unknown
+  logic [1:0] core_reset_cycles;
+  logic [1:0] ring_seen_cycles;
+  logic [1:0] ring_reset_cycles;
+  logic core_checks_on;
+  logic ring_checks_on;
+
+  initial begin
+    core_reset_cycles = 2'd0;
+    ring_seen_cycles = 2'd0;
+    ring_reset_cycles = 2'd0;
+  end
+
+  always @(posedge clk) begin
+    if (core_reset_cycles != 2'd3) begin
+      core_reset_cycles <= reset === 1'b1 ? core_reset_cycles + 2'd1 : 2'd0;
+    end
+    if (ring_seen_cycles != 2'd3) begin
+      ring_seen_cycles <= ring_reset_seen === 1'b1 ? ring_seen_cycles + 2'd1 : 2'd0;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_reset_cycles != 2'd3) begin
+      ring_reset_cycles <= ring_reset === 1'b1 ? ring_reset_cycles + 2'd1 : 2'd0;
+    end
+  end
+
+  assign core_checks_on = core_reset_cycles == 2'd3 && ring_seen_cycles == 2'd3;
+  assign ring_checks_on = ring_reset_cycles == 2'd3;
+
   // Forward every byte one cycle after the input register
   property forward_in_two_cycles;
-    @(posedge ring_clk) disable iff (ring_reset)
+    @(posedge ring_clk) disable iff (ring_reset || !ring_checks_on)
       !$past(ring_reset, 1)
       |-> ring_out_valid == $past(in_valid, 1)
           && ring_out_frame == $past(in_frame, 1)
@@ -383,7 +419,7 @@ module npu_ring
 
   // The committed copy holds while it is requested
   property committed_held;
-    @(posedge ring_clk)
+    @(posedge ring_clk) disable iff (!ring_checks_on)
       request |=> $stable(committed);
   endproperty
 
@@ -391,7 +427,7 @@ module npu_ring
 
   // The snapshot holds while it is requested
   property snapshot_held;
-    @(posedge clk) disable iff (ring_reset_seen)
+    @(posedge clk) disable iff (ring_reset_seen || !core_checks_on)
       status_request |=> $stable(snapshot);
   endproperty
 
@@ -399,17 +435,20 @@ module npu_ring
 
   // The sequencer switches a layer only with a commit to take
   property take_when_pending;
-    @(posedge clk) disable iff (reset)
-      cfg_take |-> cfg_pending;
+    @(posedge clk) disable iff (reset || !core_checks_on)
+      cfg_take |-> $past(cfg_pending);
   endproperty
 
   assert property (take_when_pending);
 
   // No byte leaves while the ring is in reset
   property quiet_in_reset;
-    @(posedge ring_clk) ring_reset |-> !ring_out_valid;
+    @(posedge ring_clk) disable iff (!ring_checks_on)
+      ring_reset |-> !ring_out_valid;
   endproperty
 
   assert property (quiet_in_reset);
+
+`endif
 
 endmodule

@@ -224,16 +224,35 @@ module npu_stream_in
     end
   end
 
+`ifndef SYNTHESIS
+  // Start the checks once the reset has held for three cycles, because the
+  // state before the first reset is unknown
+  logic [1:0] reset_cycles;
+  logic checks_on;
+
+  initial begin
+    reset_cycles = 2'd0;
+  end
+
+  always @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset === 1'b1 ? reset_cycles + 2'd1 : 2'd0;
+    end
+  end
+
+  assign checks_on = reset_cycles == 2'd3;
+
   // No handshake while the core is in reset
   property no_transfer_in_reset;
-    @(posedge clk) reset |-> !(s_axis_tvalid && s_axis_tready);
+    @(posedge clk) disable iff (!checks_on)
+      reset |-> !(s_axis_tvalid && s_axis_tready);
   endproperty
 
   assert property (no_transfer_in_reset);
 
   // Nothing is accepted while a header is decoded
   property idle_behind_header;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !checks_on)
       beat_valid && role == HEADER |-> !transfer;
   endproperty
 
@@ -241,10 +260,12 @@ module npu_stream_in
 
   // A layer switch finds all three tables loaded
   property switch_with_tables;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !checks_on)
       layer_switch |-> tables_loaded == 3'b111;
   endproperty
 
   assert property (switch_with_tables);
+
+`endif
 
 endmodule

@@ -41,6 +41,8 @@ module npu_stream_out (
   logic [2:0] in_flight;
   logic push;
   logic pop;
+  logic [63:0] head_data;
+  logic head_last;
 
   logic out_valid;
   logic out_last;
@@ -141,10 +143,29 @@ module npu_stream_out (
     end
   end
 
+  // Select the head entry
+  always_comb begin
+    head_data = queue_data[0];
+    head_last = queue_last[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (queue_head == 3'(i)) begin
+        head_data = queue_data[i];
+        head_last = queue_last[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_last <= 1'b0;
+    end else if (pop) begin
+      out_last <= head_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      out_data <= queue_data[queue_head];
-      out_last <= queue_last[queue_head];
+      out_data <= head_data;
     end
   end
 
@@ -152,11 +173,14 @@ module npu_stream_out (
   assign m_axis_tdata = out_data;
   assign m_axis_tlast = out_last;
 
+`ifndef SYNTHESIS
   // No beat leaves while the core is in reset
   property no_transfer_in_reset;
     @(posedge clk) reset |-> !(m_axis_tvalid && m_axis_tready);
   endproperty
 
   assert property (no_transfer_in_reset);
+
+`endif
 
 endmodule
