@@ -250,7 +250,13 @@ east-west. Utilization is standard-cell area over the core area outside the
 macros. The channels in the macro wall hold the macro-side registers, the
 hold buffers at the SRAM inputs and the accumulate, and start near 40%. The
 band north of the wall then starts near 60%, and the floorplan check fails
-above 62%. The figures of the current floorplan are in the run records.
+above 62%.
+
+With the first synthesis at ``S = 2`` the standard cells with scan
+flip-flops take 7,395 um², so the core is 209.952 x 131.220 um (27,550 um²,
+aspect 1.600), with die and core equal. The macro wall takes the south 84 um.
+Six pin channels of 7.1 um, and 8.5 um for the partial-sum pair, leave the
+band about 47 um high. The run records give the densities of each layout.
 
 Power grid
 ~~~~~~~~~~
