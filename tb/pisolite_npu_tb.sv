@@ -243,15 +243,14 @@ module pisolite_npu_tb #(
   end
 
   // Reset pins as sampled at past edges: bit i holds the pin i + 1 edges
-  // before the current one. A reset that falls before edge e0 and rises before
-  // edge r0 surely blocks every transfer at the edges e0 + 3 to r0 + 3: the
-  // internal reset asserts 2 to 3 cycles after the pin falls and releases 4 to
-  // 5 cycles after it rises. The history starts high, so the power-up reset
-  // counts from the first edge.
+  // before the current one. Without delays the internal reset asserts at the
+  // second edge after the pin falls and releases at the fourth after it rises,
+  // so an edge sees it asserted exactly when one of bits 1 to 3 is low. The
+  // history starts high, so the power-up reset counts from the first edge.
   logic [7:0] rst_history = '1;
   logic [7:0] ring_rst_history = '1;
-  wire core_reset_sure = !rst_history[2] || !rst_history[3];
-  wire ring_reset_sure = !ring_rst_history[2] || !ring_rst_history[3];
+  wire core_reset_on = rst_history[3:1] != 3'b111;
+  wire ring_reset_on = ring_rst_history[3:1] != 3'b111;
   wire core_reset_near = rst_history[4:0] != 5'h1F || !rst_n;
   wire ring_reset_near = ring_rst_history[6:0] != 7'h7F || !ring_rst_n;
 
@@ -339,7 +338,7 @@ module pisolite_npu_tb #(
   always @(posedge clk) begin
     if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
       if (checks_on)
-        no_s_axis_transfer_in_reset: assert (!core_reset_sure)
+        no_s_axis_transfer_in_reset: assert (!core_reset_on)
           else fail("s_axis: a beat moved while the core reset was asserted");
       last_transfer_cycle = clk_cycles;
       transfers++;
@@ -357,6 +356,7 @@ module pisolite_npu_tb #(
   int beats_received = 0;
   int tiles_received = 0;
   int beat_in_tile = 0;
+  longint tile_start_cycle = 0;
   logic m_stalled = 1'b0;
   logic [64:0] m_stalled_beat = '0;
 
@@ -365,6 +365,9 @@ module pisolite_npu_tb #(
       m_axis_holds_while_stalled: assert (m_axis_tvalid === 1'b1 && {m_axis_tlast, m_axis_tdata} === m_stalled_beat)
         else fail($sformatf("m_axis: beat %h changed to valid %b beat %h while m_axis_tready was 0",
                             m_stalled_beat, m_axis_tvalid, {m_axis_tlast, m_axis_tdata}));
+    if (checks_on && core_reset_on)
+      handshakes_low_in_reset: assert (s_axis_tready === 1'b0 && m_axis_tvalid === 1'b0)
+        else fail($sformatf("s_axis_tready %b, m_axis_tvalid %b while the core reset is asserted", s_axis_tready, m_axis_tvalid));
     if (checks_on)
       stream_controls_known: assert (!$isunknown({s_axis_tready, m_axis_tvalid}) && (m_axis_tvalid !== 1'b1 || !$isunknown(m_axis_tlast)))
         else fail("s_axis_tready, m_axis_tvalid or m_axis_tlast is unknown");
@@ -372,7 +375,7 @@ module pisolite_npu_tb #(
     m_stalled_beat = {m_axis_tlast, m_axis_tdata};
 
     if (checks_on && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
-      no_m_axis_transfer_in_reset: assert (!core_reset_sure)
+      no_m_axis_transfer_in_reset: assert (!core_reset_on)
         else fail("m_axis: a beat moved while the core reset was asserted");
       if (expected_beats.size() == 0)
         fail($sformatf("unexpected output beat: tlast %b data %h", m_axis_tlast, m_axis_tdata));
@@ -382,6 +385,8 @@ module pisolite_npu_tb #(
                        expected_beats[0][64], expected_beats[0][63:0]));
       if (expected_beats.size() != 0)
         void'(expected_beats.pop_front());
+      if (beat_in_tile == 0)
+        tile_start_cycle = clk_cycles;
       beats_received++;
       beat_in_tile++;
       if (m_axis_tlast === 1'b1) begin
@@ -432,7 +437,7 @@ module pisolite_npu_tb #(
 
   // Ring port checks
   always @(posedge ring_clk) begin
-    if (ring_checks_on && ring_reset_sure)
+    if (ring_checks_on && ring_reset_on)
       no_ring_output_in_reset: assert (ring_out_valid === 1'b0)
         else fail("ring_out_valid is not 0 while the ring reset is asserted");
     if (ring_checks_on && !ring_reset_near)
@@ -804,8 +809,8 @@ module pisolite_npu_tb #(
   endtask
 
   // Core reset with the pin changing in mid-cycle. Edge 0 is the first rising
-  // edge after the pin rises. The flush beat must move at edge 4 or 5, the
-  // first edge out of reset.
+  // edge after the pin rises, and the reset releases at edge 3, so the flush
+  // beat must move at edge 4.
   task automatic take_flush(longint rise_cycle);
     int waited;
     waited = 0;
@@ -815,8 +820,8 @@ module pisolite_npu_tb #(
       if (waited == 1000)
         abort_run("the flush beat did not move within 1000 cycles of the core reset's release");
     end
-    if (last_transfer_cycle - rise_cycle < 4 || last_transfer_cycle - rise_cycle > 5)
-      fail($sformatf("the flush beat moved at edge %0d after rst_n rose, not in the first cycle out of reset (edge 4 or 5)",
+    if (last_transfer_cycle - rise_cycle != 4)
+      fail($sformatf("the flush beat moved at edge %0d after rst_n rose, not in the first cycle out of reset (edge 4)",
                      last_transfer_cycle - rise_cycle));
   endtask
 
@@ -1099,6 +1104,54 @@ module pisolite_npu_tb #(
     expect_register("two commits after the layer", REG_STATUS, LAYER_VALID | COMMIT_PENDING | COMMIT_OVERRUN, 2);
     core_reset(20, "reset with a commit pending and commit_overrun set");
     expect_register("after the last reset", REG_STATUS, COMMIT_OVERRUN);
+
+    resets_before_tile_output();
+  endtask
+
+  // Core resets in each of the cycles before the first output beat of a tile,
+  // while its last words pass through the output stage. The reset drops the
+  // tile, so no beat of it may leave afterwards and the tile count stays 0.
+  localparam int TILE_END_OFFSETS = 24;
+
+  task automatic start_first_tile(string phase, output longint last_beat_cycle);
+    int count;
+    queue_packets(0, 0, 2);
+    wait_stream({phase, ": tables"}, 2000);
+    ring_commit();
+    wait_status({phase, ": layer switch"}, BUSY, BUSY, 200);
+    count = layer_width(0) < 8 ? layer_width(0) : 8;
+    count *= layer_height(0) < 8 ? layer_height(0) : 8;
+    count *= layer_cout(0) / 8;
+    /* verilator unroll_disable */
+    for (int i = 0; i < count; i++)
+      expected_beats.push_back(out_mem[layer_out_first[0] + i][64:0]);
+    queue_packet(0, 3);
+    wait_stream({phase, ": first tile"}, 2000);
+    last_beat_cycle = last_transfer_cycle;
+  endtask
+
+  task automatic resets_before_tile_output();
+    longint last_beat_cycle;
+    longint latency;
+
+    note("first tile alone, to time its output");
+    start_first_tile("tile timing", last_beat_cycle);
+    while (tile_start_cycle <= last_beat_cycle)
+      @(posedge clk);
+    latency = tile_start_cycle - last_beat_cycle;
+    note($sformatf("the first output beat moved %0d cycles after the last input beat", latency));
+    wait_outputs("first tile alone", 5000);
+    core_reset(5, "reset after the first tile");
+
+    /* verilator unroll_disable */
+    for (int offset = 1; offset <= TILE_END_OFFSETS; offset++) begin
+      start_first_tile("tile end", last_beat_cycle);
+      while (clk_cycles < last_beat_cycle + latency - offset)
+        @(posedge clk);
+      core_reset(5, $sformatf("reset %0d cycles before the first output beat", offset));
+      expect_no_output($sformatf("reset %0d cycles before the first output beat", offset), 200);
+    end
+    expect_counts("after the resets at the end of a tile", 0, 0);
   endtask
 
   // Ring reset with the pin changing 3.1 ns after a ring_clk edge. Edge 0 is
@@ -1248,8 +1301,8 @@ module pisolite_npu_tb #(
 
     note("ring reset in mid-layer, bytes arriving in every cycle");
     ring_reset(6, first_edge);
-    if (first_edge < 4 || first_edge > 5)
-      fail($sformatf("ring: the first byte forwarded after the ring reset arrived at edge %0d after the rise, expected 4 or 5", first_edge));
+    if (first_edge != 4)
+      fail($sformatf("ring: the first byte forwarded after the ring reset arrived at edge %0d after the rise, expected 4", first_edge));
     note($sformatf("ring forwards again from the byte of edge %0d after the rise", first_edge));
     /* verilator unroll_disable */
     for (int r = 0; r < 6; r++)
@@ -1272,7 +1325,7 @@ module pisolite_npu_tb #(
     expect_register("tables waiting", REG_TABLES, ALL_LOADED);
 
     note("second ring reset; a write arrives in the first cycle out of reset");
-    if (first_edge >= 4 && first_edge <= 5)
+    if (first_edge == 4)
       ring_reset_then_write(6, first_edge, REG_CIN, cfg[0]);
     else
       ring_reset(6, unused_edge);
@@ -1284,15 +1337,19 @@ module pisolite_npu_tb #(
   endtask
 
   // Ring reset close to a layer switch. The last table beat completes the
-  // switch condition while a commit waits; the ring reset pin falls at a set
-  // offset from that beat. The switch either takes the whole new configuration
-  // or none of it, so the layer that follows must always come out right.
+  // switch condition while a commit waits, and the ring reset pin falls at a
+  // set offset from that beat. The switch is decided at the edge where all
+  // three conditions hold and takes place at the next edge. A ring reset that
+  // reaches the core before the decision cancels the commit, and a decided
+  // switch completes with the whole new configuration even when the ring reset
+  // reaches the core in the cycle between the two edges. Either way the layer
+  // that follows must come out right.
   int race_taken = 0;
   int race_cancelled = 0;
 
   // The pin falls at a falling edge of clk. Offset 0 puts it half a cycle
   // after the edge at which the last beat moves, offset n puts it n cycles later.
-  task automatic race_once(int layer, int offset, output bit taken);
+  task automatic race_once(int layer, int offset, output bit taken, output int distance);
     int last;
     int moved;
     longint beat_edge;
@@ -1363,12 +1420,23 @@ module pisolite_npu_tb #(
       abort_run($sformatf("switch race: STATUS 0x%02h and TABLES 0x%02h are neither the old layer nor the new one",
                           status, tables));
     end
+    distance = int'(fall_edge - beat_edge);
     note($sformatf("layer %0d, offset %0d: the pin fell %0d cycles after the edge of the last table beat; switch %s",
-                   layer, offset, fall_edge - beat_edge, taken ? "taken" : "cancelled"));
+                   layer, offset, distance, taken ? "taken" : "cancelled"));
 
     expect_layer(layer);
     queue_packets(layer, 3, packet_count[layer] - 1);
     wait_outputs("layer after the race", 200000);
+  endtask
+
+  // Run an offset whose outcome is known: late offsets switch, early ones cancel
+  task automatic race_side(inout int layer, input int offset, input bit late, output int distance);
+    bit taken;
+    race_once(layer, offset, taken, distance);
+    layer = 1 - layer;
+    if (taken != late)
+      fail($sformatf("switch race: the switch was %s at offset %0d, on the %s side of the change",
+                     taken ? "taken" : "cancelled", offset, late ? "late" : "early"));
   endtask
 
   task automatic test_switch_race();
@@ -1376,9 +1444,10 @@ module pisolite_npu_tb #(
     int high;
     int offset;
     int layer;
-    int step;
+    int distance;
+    int low_distance;
+    int high_distance;
     bit taken;
-    bit low_taken;
     load_case("partial");
     if (layer_count != 2)
       abort_run("switch_race: the case must have two layers");
@@ -1391,43 +1460,31 @@ module pisolite_npu_tb #(
     queue_layer(0);
     wait_outputs("first layer", 200000);
 
-    // try both ends, halve the interval down to the offset at which the outcome changes, then both sides of it
+    // Try both ends, halve the interval down to the offset at which the
+    // outcome changes, then run both sides of it again. Across the change the
+    // pin falls one cycle later on the taken side, so its ring reset reaches
+    // the core at the decision edge itself and the switch must still complete.
     low = -12;
     high = 60;
     layer = 1;
-    step = 0;
-    forever begin
-      if (step == 0)
-        offset = low;
-      else if (step == 1)
-        offset = high;
-      else if (high - low > 1)
-        offset = (low + high) / 2;
-      else if (step % 2 == 0)
-        offset = low;
-      else
-        offset = high;
-      race_once(layer, offset, taken);
+    race_side(layer, low, 1'b0, distance);
+    race_side(layer, high, 1'b1, distance);
+    while (high - low > 1) begin
+      offset = (low + high) / 2;
+      race_once(layer, offset, taken, distance);
       layer = 1 - layer;
-      if (step == 0)
-        low_taken = taken;
-      if (step == 1 && taken == low_taken) begin
-        fail($sformatf("switch race: the switch was %s both at offset %0d and %0d, so no offset fell close to it",
-                       taken ? "taken" : "cancelled", low, high));
-        break;
-      end
-      if (step >= 2 && high - low > 1) begin
-        if (taken == low_taken)
-          low = offset;
-        else
-          high = offset;
-      end else if (step >= 2 && offset == high) begin
-        break;
-      end
-      step++;
+      if (taken)
+        high = offset;
+      else
+        low = offset;
     end
+    race_side(layer, low, 1'b0, low_distance);
+    race_side(layer, high, 1'b1, high_distance);
     note($sformatf("switch race: the outcome changes between offsets %0d and %0d; %0d taken, %0d cancelled",
                    low, high, race_taken, race_cancelled));
+    if (high_distance - low_distance != 1)
+      fail($sformatf("switch race: the pin fell %0d and %0d cycles after the last table beat on the two sides of the change",
+                     low_distance, high_distance));
     expect_register("after the races", REG_STATUS, LAYER_VALID);
   endtask
 
