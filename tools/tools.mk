@@ -36,3 +36,8 @@ define run_equivalence
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yml > run.log 2>&1; \
 	status=$$?; tail -n 20 run.log; test $$status -eq 0
 endef
+
+# Layout scripts outside the stages, such as reports
+define run_script
+laypnr -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/$(2).log $(1) > /dev/null
+endef
