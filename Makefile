@@ -25,6 +25,7 @@ LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
 corner_libs = $(foreach vt,$(VT_FLAVORS),$(foreach group,$(LIB_GROUPS),$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))))
 SLOW_LIBS := $(call corner_libs,SS)
 FAST_LIBS := $(call corner_libs,FF)
+TYPICAL_LIBS := $(call corner_libs,TT)
 MACRO_NAMES := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 MACRO_LIBS := $(foreach name,$(MACRO_NAMES),$(LIB_DIR)/$(name).lib)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -40,13 +41,15 @@ EQUIV_DIR := $(BUILD)/equivalence
 STAMP_DIR := $(BUILD)/stamps
 PICTURE ?= runs/images/$(DESIGN_TOP)_placed.png
 
-export DESIGN_TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
+export DESIGN_TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS MACRO_LIBS
 export DONT_USE_CELLS FUNC_SDC SHIFT_SDC LAYOUT_DIR
 export DESIGN_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 include tools/tools.mk
+include tools/sim.mk
 
 .PHONY: synth floorplan place ci-flow picture check-floorplan check-floorplan-fails clean-layout FORCE
+.PHONY: cts route gds clock-report clock-report-fails routed-picture signoff
 .PHONY: ci model-test unit-test bench signoff-function signoff-early
 
 # Stamp the content of a stage's inputs
@@ -58,6 +61,7 @@ define content_stamp
 endef
 
 LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl tools/tools.mk
+LAYOUT_SHARED := flow/stage_reports.tcl scripts/clock_arrival.tcl tools/layout_hooks.tcl
 
 # Synthesis
 synth: $(DESIGN_NETLIST)
@@ -89,12 +93,75 @@ $(STAMP_DIR)/5_scan_stitch.sum: $(LAYOUT_DIR)/4_global_place.odb FORCE
 $(STAMP_DIR)/6_detail_place.sum: $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/5_scan_stitch.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/detail_place.tcl)
 
+$(STAMP_DIR)/7_clock_tree.sum: $(LAYOUT_DIR)/6_detail_place.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/6_detail_place.odb $(FUNC_SDC) $(LAYOUT_SETUP) $(LAYOUT_SHARED) flow/clock_tree.tcl)
+
+$(STAMP_DIR)/8_global_route.sum: $(LAYOUT_DIR)/7_clock_tree.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/7_clock_tree.odb $(FUNC_SDC) $(LAYOUT_SETUP) $(LAYOUT_SHARED) flow/global_route.tcl)
+
+$(STAMP_DIR)/9_detail_route.sum: $(LAYOUT_DIR)/8_global_route.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/8_global_route.odb $(FUNC_SDC) $(LAYOUT_SETUP) $(LAYOUT_SHARED) flow/detail_route.tcl)
+
+$(STAMP_DIR)/10_finish.sum: $(LAYOUT_DIR)/9_detail_route.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/9_detail_route.odb $(FUNC_SDC) $(LAYOUT_SETUP) $(LAYOUT_SHARED) flow/finish.tcl)
+
 $(LAYOUT_DIR)/%.odb: $(STAMP_DIR)/%.sum
 	$(call run_layout,$(subst $(firstword $(subst _, ,$*))_,,$*))
+
+# The finish stage writes the final database, DEF and SPEF beside its own.
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/10_finish.odb
+	test -s $@ && touch $@
 
 floorplan: $(LAYOUT_DIR)/3_scan_swap.odb
 
 place: $(LAYOUT_DIR)/6_detail_place.odb
+
+cts: $(LAYOUT_DIR)/7_clock_tree.odb
+
+route: $(LAYOUT_DIR)/10_finish.odb
+
+# Stream out
+# The macros have no layout in the kit, so their cells stay empty.
+PYTHON_EXE ?= python3
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(LAYOUT_DIR)/gds.log
+
+gds: $(LAYOUT_DIR)/final.gds
+
+# Clock report
+# Insertion delay, skew, the lead of the SRAM clocks and the skew of the port registers,
+# by corner, on the extracted final layout.
+CLOCK_REPORT := $(LAYOUT_DIR)/clock.rpt
+
+$(CLOCK_REPORT): $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef scripts/clock_report.tcl scripts/clock_arrival.tcl flow/settings.tcl
+	CLOCK_STAGE=$(LAYOUT_DIR)/final.odb CLOCK_SPEF=$(LAYOUT_DIR)/final.spef CLOCK_REPORT=$@.new \
+	$(call run_script,scripts/clock_report.tcl,clock_report); \
+	status=$$?; cat $@.new; test $$status -eq 0
+	mv $@.new $@
+
+clock-report: $(CLOCK_REPORT)
+
+# Show the report failing on a window that no macro meets
+# The leads of the final layout lie well inside 20 to 40 ps, so a window of 45 to 60 ps
+# and a port limit of 0.5 ps must both fail, each by name, with the count at the end.
+BAD_CLOCK_FAILURES := '^FAIL  SRAM clock .* \(window 45 to 60\)' '^FAIL  port registers of clk within 0.5 ps' \
+    '^[0-9]+ passed, [0-9]+ failed$$'
+clock-report-fails: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
+	CLOCK_STAGE=$(LAYOUT_DIR)/final.odb CLOCK_SPEF=$(LAYOUT_DIR)/final.spef \
+	CLOCK_REPORT=$(LAYOUT_DIR)/bad_clock.rpt CLOCK_LEAD_WINDOW='45 60' CLOCK_PORT_SKEW_LIMIT=0.5 \
+	$(call run_script,scripts/clock_report.tcl,bad_clock_report); \
+	status=$$?; cat $(LAYOUT_DIR)/bad_clock.rpt; \
+	test $$status -eq 1 || { echo "the clock report ended with $$status, not 1"; exit 1; }
+	for failure in $(BAD_CLOCK_FAILURES); do \
+	    grep -Eq "$$failure" $(LAYOUT_DIR)/bad_clock.rpt || { echo "missing: $$failure"; exit 1; }; \
+	done
+	@echo "the clock report rejects a lead window of 45 to 60 ps and a port limit of 0.5 ps"
 
 # Checks for every landing
 $(STAMP_DIR)/flow_checks.sum: $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
@@ -143,7 +210,7 @@ bench:
 	bash tests/run_bench.sh
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
 signoff-early: $(LAYOUT_DIR)/5_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_scan_stitch.def
@@ -161,9 +228,27 @@ picture: $(LAYOUT_DIR)/6_detail_place.odb
 	magick $(LAYOUT_DIR)/picture.png -colors 16 $(PICTURE)
 	@echo "picture written to $(PICTURE)"
 
+# Routed picture
+# The wires fill every pixel, so the colours are cut to 32 to keep the file small.
+ROUTED_PICTURE ?= runs/images/$(DESIGN_TOP)_routed.png
+
+routed-picture: $(LAYOUT_DIR)/final.def
+	mkdir -p $(dir $(ROUTED_PICTURE))
+	PICTURE=$(LAYOUT_DIR)/routed_picture.png PICTURE_DEF=$< PICTURE_RESOLUTION=0.25 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
+	    -log $(LAYOUT_DIR)/routed_picture.log scripts/picture.tcl > /dev/null
+	magick $(LAYOUT_DIR)/routed_picture.png -colors 32 $(ROUTED_PICTURE)
+	@echo "picture written to $(ROUTED_PICTURE)"
+
+# Sign-off
+# Everything is built from the RTL to the GDS, and the own checks run, before the
+# sign-off command. Use make -k to have it run when an own check fails.
+signoff: $(LAYOUT_DIR)/final.gds $(CLOCK_REPORT) check-floorplan
+	signoff run $(SIGNOFF_CONFIG)
+
 # Print a variable
 print-%:
 	@echo '$($*)'
 
 clean-layout:
-	rm -rf $(LAYOUT_DIR) $(EQUIV_DIR) $(STAMP_DIR)/[0-9]_*.sum $(STAMP_DIR)/flow_checks.sum
+	rm -rf $(LAYOUT_DIR) $(EQUIV_DIR) $(STAMP_DIR)/[0-9]*_*.sum $(STAMP_DIR)/flow_checks.sum

@@ -80,3 +80,51 @@ set accumulate_margin 100
 set scan_chain_count 16
 set ring_scan_chain 15
 set unscanned_cells {u_core_reset_sync/* u_ring_reset_sync/* u_ring_reset_in_core/* u_core_reset_in_ring/*}
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree is routed. The platform's default of
+# 51 ohm/um is nearly three times M5's 19.
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 20
+set scan_enable_port scan_en
+set port_buffer BUFx4f_ASAP7_75t_R
+# Each SRAM hangs on the register tree through a driver and two delay cells of its own,
+# and its clock arrives this many ps (least, most) ahead of the mean register arrival at
+# every corner. The taps tried are the nearest six and the parents of the nearest two,
+# within 100 um, and the first delay cell listed is the fastest.
+set macro_clock_pin_names {clk rclk wclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_clock_buffer_gap 1.5
+set macro_clock_tap_count 6
+set macro_clock_tap_reach 100
+# Price of the wire to a tap, in ps of lead error per um, so that near taps win a tie.
+set macro_clock_wire_price 0.05
+set macro_clock_delay_cells {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set macro_clock_lead {20 40}
+set macro_clock_lead_guard 4
+# Registers at ports stay within this many ps of the mean arrival, the tighter of the
+# two bounds that sign-off gives (5% of 943 ps is 47 ps). The resets and the scan enable
+# have no port budget, so their registers are not counted.
+set port_register_skew_limit 30
+set unbudgeted_ports {rst_n ring_rst_n scan_en}
+# Clock pin slew at the typical corner, in ps.
+set clock_slew_limit 60
+
+# Repair after the tree
+# Hold is repaired at both corners with this much in hand, in ps.
+set hold_margin 10
+
+# Routing
+# Capacity kept back on every signal layer at global route, as the platform gives it.
+set global_route_adjustment 0.25
+# V4 keep-out along each macro pin edge while the router runs, in um outside and inside.
+set macro_pin_via_keepout {0.2 0.1}
+# Each threshold flavour has its own implant, so every flavour gets its own fill.
+set filler_cells {}
+foreach flavor {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$flavor
+    }
+}

@@ -1,0 +1,45 @@
+# Global route
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] stage_reports.tcl]
+read_stage 7_clock_tree
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_wire_values
+
+# Route the nets
+# M8 and M9 carry only the power grid, so signals and clocks stay on M7 and below. The
+# router stops with an error on any overflow that it cannot clear, so a written stage
+# has none.
+set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
+global_route -congestion_report_file $layout_dir/8_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_timing "global route"
+
+# Repair on the routes
+set accumulate_clock_pins [get_pins -hierarchical u_psum/*/u_macro/wclk]
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $accumulate_margin}] $accumulate_clock_pins
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+report_macro_hold_buffers "global route"
+
+# Repair slew and load, scan enable included
+# The timer gives no slew on a net that case analysis holds constant, so the scan enable
+# tree is freed for this repair. Sign-off checks its slew in both modes.
+set scan_enable [get_ports $scan_enable_port]
+unset_case_analysis $scan_enable
+repair_design
+set_case_analysis 0 $scan_enable
+detailed_placement
+global_route -end_incremental -congestion_report_file $layout_dir/8_congestion_repaired.rpt
+unset_clock_uncertainty -setup $accumulate_clock_pins
+
+# Report timing
+estimate_parasitics -global_routing
+report_corner_timing "global route repaired"
+report_checks -path_delay max -corner slow -fields {capacitance slew fanout} > $layout_dir/8_global_route_worst.rpt
+report_checks -path_delay min -corner fast -fields {capacitance slew fanout} >> $layout_dir/8_global_route_worst.rpt
+
+write_stage 8_global_route
