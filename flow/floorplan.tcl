@@ -62,9 +62,10 @@ foreach column $wall_columns {
     if {![llength $members]} {
         error "no $master_name matches $pattern for column $name"
     }
-    set wall_height [expr {max($wall_height, $height * [llength $members])}]
+    set stack_height [expr {$height * [llength $members] + $macro_stack_gap * ([llength $members] - 1)}]
+    set wall_height [expr {max($wall_height, $stack_height)}]
     set column_width [expr {$column_width + $width}]
-    lappend columns [list $name $members $facing $hang $width $height]
+    lappend columns [list $name $members $facing $hang $width $height $stack_height]
 }
 
 # Share out the channels
@@ -78,15 +79,15 @@ set channel_spans {}
 set x 0.0
 set channel 0
 foreach column $columns next [lrange $columns 1 end] {
-    lassign $column name members facing hang width height
+    lassign $column name members facing hang width height stack_height
     if {$next eq ""} {
         set x [expr {$core_width - $width}]
     }
     set orientation [expr {$facing eq "east" ? "MY" : "R0"}]
-    set y [expr {$hang eq "top" ? $wall_height - $height * [llength $members] : 0.0}]
+    set y [expr {$hang eq "top" ? $wall_height - $stack_height : 0.0}]
     foreach member $members {
         place_macro -macro_name $member -location [list $x $y] -orientation $orientation -exact
-        set y [expr {$y + $height}]
+        set y [expr {$y + $height + $macro_stack_gap}]
     }
     set x [expr {$x + $width}]
     if {$next ne "" && ($facing eq "east" || [lindex $next 2] eq "west")} {

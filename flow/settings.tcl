@@ -38,6 +38,10 @@ set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
 # Share of the free wall width given to each pin channel, west to east.
 set channel_weights {1.0 1.0 1.0 1.0 1.2 0.8}
 set macro_halo_x 0.432
+# Leave a gap between stacked macros. Flush, the upper macro's lowest M4 pin sits
+# 48 nm from the lower macro's M4 obstruction, under the M4 spacing rule. The gap is
+# six M4 pitches (eight M2 pitches), so that the upper macro's pins stay on tracks.
+set macro_stack_gap 0.288
 set macro_halo_y 0.27
 set tap_distance 25
 
