@@ -50,7 +50,7 @@ include tools/sim.mk
 
 .PHONY: synth floorplan place ci-flow picture check-floorplan check-floorplan-fails clean-layout FORCE
 .PHONY: cts route gds clock-report clock-report-fails routed-picture signoff
-.PHONY: ci model-test unit-test bench signoff-function signoff-early
+.PHONY: ci model-test unit-test bench signoff-function signoff-early routed-netlist equivalence-routed
 
 # Stamp the content of a stage's inputs
 # The stamp file changes only when that content does, so a fresh checkout redoes nothing.
@@ -133,6 +133,21 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(LAYOUT_DIR)/gds.log
 
 gds: $(LAYOUT_DIR)/final.gds
+
+# Routed netlist
+# For the netlist simulations and the equivalence proof of the routed layout.
+$(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.def flow/write_netlist.tcl
+	$(call run_script,flow/write_netlist.tcl,write_netlist)
+
+routed-netlist: $(LAYOUT_DIR)/final.v
+
+# Prove the routed netlist equal to the RTL
+$(BUILD)/equivalence_routed/passed: EQUIV_DIR := $(BUILD)/equivalence_routed
+$(BUILD)/equivalence_routed/passed: $(LAYOUT_DIR)/final.v $(DESIGN_NETLIST)
+	$(call run_equivalence,$<)
+	touch $@
+
+equivalence-routed: $(BUILD)/equivalence_routed/passed
 
 # Clock report
 # Insertion delay, skew, the lead of the SRAM clocks and the skew of the port registers,

@@ -92,9 +92,11 @@ class Netlist:
             if net in seen:
                 continue
             seen.add(net)
+            # A port is reached through an assign or as the output net of a port buffer
+            if net.startswith("scan_out["):
+                reached.append(("port", net, inversions))
+                continue
             for target in self.aliases.get(net, []):
-                if target.startswith("scan_out["):
-                    reached.append(("port", target, inversions))
                 queue.append((target, inversions))
             for cell, pin in self.sinks.get(net, []):
                 master = self.cells[cell]
