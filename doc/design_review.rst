@@ -43,8 +43,9 @@ Findings
        and leave reset with random state
      - serious
      - Every clock gate's enable is ORed with the core reset
-     - Gate-level runs from random starts and from all ones (sign-off
-       ``gatesim``), bench run ``core_reset``. Gate-level runs not made yet
+     - Gate-level runs from three random starts and from all ones on the
+       synthesized and routed netlists (sign-off ``gatesim``, run 04), bench
+       run ``core_reset``
    * - R4
      - A handshake completes in the first cycle of a reset, and the beat is
        then dropped
@@ -69,8 +70,8 @@ Findings
      - The read data is registered and the word is written two cycles
        after its read
      - Assertions in the partial-sum store (write distance at most 4, no
-       read and write of one word in one cycle), placed timing of the
-       accumulate paths
+       read and write of one word in one cycle) in every bench run. The
+       accumulate has +134 ps at SS after routing (run 04)
    * - R7
      - Slice widths that do not divide ``Cexp`` drop or over-read channels,
        and ``Cexp`` below the slice width gives no slice
@@ -105,24 +106,27 @@ Findings
      - serious
      - Macro-side registers, hold buffers and the accumulate are placed in
        the channels. The floorplan script fails above 62% in the band
-     - Floorplan check in CI, placement record
+     - Floorplan check in CI. The band starts at 61.5% (run 02)
    * - R12
      - Hold buffers at 1,342 SRAM inputs were left out of the size and area
      - minor
      - SRAM clocks arrive 20 to 40 ps early. Hold buffers sit in the
        channels and are counted apart
-     - Hold at FF in the first routed run, not made yet
+     - Hold at FF is +5.5 ps after routing, with 9 hold buffers at SRAM
+       inputs. The SRAM clocks lead by 23.6 to 37.7 ps (run 04)
    * - R13
      - The macro power is added on top of each macro's own Liberty power
      - minor
      - 1.1 mW is added to each single-port macro only, and the SRAM clocks
        are never gated
-     - Power run's instance table, not made yet
+     - Power run's instance table: 2.98 to 3.00 mW for each single-port
+       macro plus 1.1 mW, 5.85 mW for each register file (run 04)
    * - R14
      - An outline of the right area but the wrong shape passes
      - minor
      - A goal on the aspect (1.5 to 1.7) besides the area, from RTL freeze
-     - Floorplan check in CI; sign-off goals from RTL freeze
+     - Floorplan check in CI (aspect 1.600). The outline joins the sign-off
+       goals at RTL freeze
    * - C1
      - After a clean reset the rule "drop to the next ``tlast``" discards the
        first good packet. After an error found on a ``tlast`` beat it
@@ -156,8 +160,9 @@ Findings
      - The reset synchronizer catches the pin asynchronously and then
        asserts its output synchronously, two stages later. The port AND
        gates and all flip-flops use that synchronous reset
-     - Bench assertions on the handshakes in the reset runs, sign-off
-       timing of the handshake outputs (not made yet)
+     - Bench checks in the reset runs (the handshakes fall at the second
+       edge and no transfer completes in reset), sign-off timing of the
+       handshake outputs (run 04)
    * - C5
      - A ring reset that falls just before the capture edge leaves a mixed
        configuration in the core

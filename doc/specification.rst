@@ -298,6 +298,15 @@ SLVT cells are at most 25% of all cells, and LVT cells are unrestricted.
 Setup closes at SS. Hold closes at SS and FF. The OCV derate is 5%, and 10%
 on the SRAM views, which are typical-only.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9a61c3d``, the one signed off in the first
+full pass. From there on an RTL change needs a reason from a report, a
+review or a failing test, and the change is made as an ECO on the signed-off
+database. The outline of that pass (209.952 x 131.220 um, 27,550 um²) is the
+block's outline from then on.
+
 Late change
 -----------
 
