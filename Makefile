@@ -50,7 +50,7 @@ include tools/sim.mk
 
 .PHONY: synth floorplan place ci-flow picture check-floorplan check-floorplan-fails clean-layout FORCE
 .PHONY: cts route gds clock-report clock-report-fails routed-picture signoff
-.PHONY: ci model-test unit-test bench signoff-function signoff-early routed-netlist equivalence-routed
+.PHONY: ci model-test unit-test bench signoff-function signoff-early routed-netlist equivalence-routed own-checks
 
 # Stamp the content of a stage's inputs
 # The stamp file changes only when that content does, so a fresh checkout redoes nothing.
@@ -258,8 +258,14 @@ routed-picture: $(LAYOUT_DIR)/final.def
 # Sign-off
 # Everything is built from the RTL to the GDS, and the own checks run, before the
 # sign-off command. Use make -k to have it run when an own check fails.
-signoff: $(LAYOUT_DIR)/final.gds $(CLOCK_REPORT) check-floorplan
+signoff: $(LAYOUT_DIR)/final.gds $(CLOCK_REPORT) check-floorplan own-checks
 	signoff run $(SIGNOFF_CONFIG)
+
+# Own checks of the routed layout
+# The scan shift and reset runs take the routed netlist, and equivalence proves it.
+own-checks: $(LAYOUT_DIR)/final.v equivalence-routed
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(LAYOUT_DIR)/final.v
+	$(MAKE) --no-print-directory reset-x NETLIST=$(LAYOUT_DIR)/final.v
 
 # Print a variable
 print-%:
