@@ -15,6 +15,44 @@ markers where stacked macros touched: the upper macro's lowest M4 pin sat
 pitches (0.288 um); the first try with one row (0.27 um) took the upper
 macros' pins off their tracks and the router stopped with no access points.
 
+The check lines of the whole run, in the order they finished::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 57 s
+    PASS  grid         7 of 7 items passed, 80 s
+    PASS  size         2 of 2 items passed, 82 s
+    PASS  design       14 of 14 items passed, 82 s
+    PASS  structure    6 of 6 items passed, 90 s
+    PASS  bench        16 of 16 items passed, 109 s
+    PASS  macros       15 of 15 items passed, 148 s
+    PASS  coverage     3 of 3 items passed, 150 s
+    PASS  crossings    6 of 6 items passed, 232 s
+    PASS  equiv        6 of 6 items passed, 300 s
+    PASS  parasitics   3 of 3 items passed, 318 s
+    PASS  electrical   13 of 13 items passed, 319 s
+    PASS  slack        42 of 42 items passed, 330 s
+    PASS  corners      11 of 11 items passed, 333 s
+    PASS  lvs          7 of 7 items passed, 457 s
+    PASS  routing      5 of 5 items passed, 716 s
+    PASS  gatesim      24 of 24 items passed, 833 s
+    PASS  drc          3 of 3 items passed, 879 s
+    PASS  power        4 of 4 items passed, 904 s
+    PASS  mutants      2 of 2 items passed, 915 s
+    PASS  constrained  19 of 19 items passed, 1016 s
+    PASS  clocks       16 of 16 items passed, 1016 s
+    PASS  exceptions   3 of 3 items passed, 1016 s
+    PASS  sdc          23 of 23 items passed, 1017 s
+    PASS  ir           2 of 2 items passed, 1023 s
+    PASS  rtl          7 of 7 items passed, 1120 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pisolite_npu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Timing
 ------
 
