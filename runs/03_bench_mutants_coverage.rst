@@ -49,3 +49,43 @@ The five uncovered branches are the else arms of the simulation-only
 counters that arm the RTL assertions after reset. They are taken only if the
 internal reset reads low in the first three edges of a simulation, which no
 input can cause.
+
+Own checks seen to fail
+-----------------------
+
+Each check the project writes was run once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``tests/run_units.sh``
+     - A scratch clone with the camera bus's first stage inverting its data
+     - ``FAIL  npu_cam_pipe``, exit 1
+   * - Testbench
+     - Scratch RTL copies with a one-stage camera bus, ``s_axis_tready``
+       not gated by reset, ``TILES_HI`` not frozen, ``commit_overrun`` never
+       set, a commit overwriting a pending one, the ``tlast`` error rule
+       broken, the flush rule removed, ``ring_out_valid`` not gated by
+       reset, and the old switch capture rule
+     - The run that covers each fails
+   * - ``scripts/check_floorplan.py``
+     - ``tests/cases/bad_floorplan.def`` (``make check-floorplan-fails``)
+     - Each planted fault named, exit 1
+   * - ``flow/flow_checks.tcl``
+     - A constraint pattern that matches nothing, beside others that match
+     - Fails
+   * - Scan shift simulation
+     - The routed or placed netlist with one stage of chain 7 bypassed
+       (``make scan-sim-fails``)
+     - Chain 7 alone fails
+   * - Reset from X simulation
+     - A netlist whose core reset synchronizer flops lose their reset
+       (``make reset-x-fails``)
+     - ``s_axis_tready`` and ``m_axis_tvalid`` unknown
+   * - Clock report
+     - A lead window of 45 to 60 ps and a port limit of 0.5 ps
+       (``make clock-report-fails``)
+     - 46 of 48 checks fail
