@@ -69,13 +69,16 @@ Timing
      - +256.0 ps
      - +16.4 ps
    * - ``func`` FF
-     - 
+     - +317.1 ps
      - +5.5 ps
    * - ``shift`` SS
      - +652.1 ps
      - +28.8 ps
+   * - ``shift`` TT
+     - +748.7 ps
+     - +16.4 ps
    * - ``shift`` FF
-     - 
+     - +800.6 ps
      - +5.5 ps
 
 TNS is 0 everywhere. The worst setup paths at SS still run from the output
