@@ -273,3 +273,6 @@ print-%:
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(EQUIV_DIR) $(STAMP_DIR)/[0-9]*_*.sum $(STAMP_DIR)/flow_checks.sum
+
+# Hand-off views
+include views.mk

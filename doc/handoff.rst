@@ -1,0 +1,149 @@
+Hand-off views
+==============
+
+Pisolite-NPU goes to the chip top as a hard block of 209.952 x 131.220 um. You
+can build every view that the chip integration needs from the signed-off
+layout with ``make views``. The views are written to ``build/views`` and
+checked there. The layout itself is not rebuilt, so ``make gds routed-netlist``
+must have run first. Otherwise the target stops and names the missing file.
+The commands for the layout tool are described in ``tools/README.rst``.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - View
+     - File
+     - How it is made
+   * - Abstract
+     - ``pisolite_npu.lef``
+     - ``write_abstract_lef`` on the final database. It contains every signal
+       pin, the ``VDD`` and ``VSS`` pins with their M8 and M9 straps, and the
+       obstructions of M1 to M7
+   * - Timing models
+     - ``pisolite_npu_SS.lib``, ``pisolite_npu_TT.lib``,
+       ``pisolite_npu_FF.lib``
+     - ``write_timing_model`` in functional mode, with the extracted parasitics
+       of the final layout. Each corner has a session of its own
+   * - Routed netlist
+     - ``pisolite_npu.v``
+     - Copy of ``build/layout/final.v``, without fill, decap or tap cells
+   * - Parasitics
+     - ``pisolite_npu.spef``
+     - Copy of ``build/layout/final.spef``, from the flow's extraction
+   * - Layout
+     - ``pisolite_npu.gds``
+     - Copy of ``build/layout/final.gds``. The SRAM cells are empty
+   * - Constraints
+     - ``func.sdc``, ``shift.sdc``
+     - The block's functional and scan shift constraints, written back out
+       from a session with the slow and fast corners loaded
+   * - Model constraints
+     - ``model_func.sdc``
+     - ``constraints/func.sdc`` without its ``set_driving_cell`` line, which
+       the timing models are written from
+
+Timing models
+-------------
+
+Each model is written in a session that holds exactly one corner, with
+``define_corners`` naming only that corner. When several corners are loaded,
+every model takes the slow clock-to-output delay, so the fast model would hide
+hold failures at the chip top. The models are written without driving cells
+because a driver on ``clk`` adds its own delay to every arc. The chip top brings
+its own drivers.
+
+The models contain the block's clock insertion delay (``min_clock_tree_path``
+and ``max_clock_tree_path``). Time the top with propagated clocks. With
+ideal clocks the timer takes the insertion delay back out of each arc, and
+the clock-to-output times then come out 174 to 225 ps short at SS.
+
+The following figures are taken from the models at zero input slew with a
+4 fF load on the outputs and propagated clocks. Setup and hold are given at
+the block's clock pin. Setup is negative because the insertion delay is
+longer than the input paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Arc (ps)
+     - SS
+     - TT
+     - FF
+   * - ``s_axis_tdata[0]`` setup to ``clk``
+     - -26.1
+     - -47.1
+     - -57.4
+   * - ``s_axis_tdata[0]`` hold to ``clk``
+     - 120.0
+     - 108.4
+     - 107.7
+   * - ``m_axis_tvalid`` from ``clk``, late
+     - 489.6
+     - 363.4
+     - 293.1
+   * - ``m_axis_tvalid`` from ``clk``, early
+     - 391.9
+     - 291.8
+     - 234.3
+   * - ``ring_out_valid`` from ``ring_clk``, late
+     - 538.5
+     - 379.0
+     - 292.8
+
+Note that the models carry the derates of ``constraints/func.sdc``. These are
+5% on every cell, and 10% on the SRAM arcs and checks. If your top applies
+its own derates to the block's cell, they are counted twice.
+
+Constraints
+-----------
+
+``func.sdc`` and ``shift.sdc`` are valid at the block boundary only. You can use
+them to time the block by itself, with ``pisolite_npu.v`` and
+``pisolite_npu.spef``, at any corner. Their port delays are stated against the
+clock arrival at a named register of the block (``-reference_pin``), so they
+do not depend on the sign-off helper that the source constraints call.
+
+When you time the chip flat, the port delays, driving cells and loads of these
+files no longer apply. Keep the clocks and their uncertainty, the case
+analysis on ``scan_en``, the derates, the bound of one core period on
+``rst_n`` and ``ring_rst_n``, and the crossing exceptions between ``clk`` and
+``ring_clk``. Use ``func.sdc`` for functional mode. Use ``shift.sdc`` for
+scan shift, which has no timing model, so shift must be timed flat or from
+these constraints.
+
+Checks
+------
+
+``make views`` stops on the first failure. It checks the following:
+
+* The abstract is read back with the technology LEF alone. Its size must match
+  209.952 x 131.220 um to the nanometre, every port of the routed netlist
+  must be a pin, and ``VDD`` and ``VSS`` must have shapes on M8 and M9.
+* Each model is read in a timing session of its own. Every port must be a pin
+  of the cell. Every input on ``clk`` or ``ring_clk`` must have setup and hold
+  arcs, every output must have a clock-to-output arc, and ``rst_n`` and
+  ``ring_rst_n`` must have a setup arc. The clocks and ``scan_en`` have no
+  arcs.
+* The clock-to-output times must fall from SS through TT to FF.
+* Both constraint files must read on the routed netlist at FF, and only the
+  resets may be left without an input delay.
+
+Known limits
+------------
+
+* The SRAM timing views of the kit are typical only. Every SRAM arc in the
+  SS and FF models is the typical one with a 10% derate, so each figure that
+  passes through an SRAM is an estimate.
+* No power views are written. The model has no leakage or internal power.
+* The flow extracts one SPEF, and every corner reads it. There is no separate
+  RC corner.
+* ``write_timing_model`` leaves out path exceptions that use ``-to`` or
+  ``-through``, so the crossing exceptions between ``clk`` and ``ring_clk`` are
+  not in the models. The models can be tighter than the block.
+* The M9 straps of ``VDD`` and ``VSS`` extend 9 nm beyond the top and bottom
+  edges of the block, as in the routed layout.
