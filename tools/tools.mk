@@ -5,7 +5,7 @@ LAYOUT_VERSION = $(shell laypnr -version)
 EQUIVALENCE_VERSION = $(shell eqcheck --version)
 
 # Synthesis
-# The constraints source the sign-off helper for port delays, so its folder is readable.
+# The constraints source the sign-off procedures for port delays, so its folder is readable.
 define run_synthesis
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) \
