@@ -106,7 +106,7 @@ Constraints
 them to time the block by itself, with ``pisolite_npu.v`` and
 ``pisolite_npu.spef``, at any corner. Their port delays are stated against the
 clock arrival at a named register of the block (``-reference_pin``), so they
-do not depend on the sign-off helper that the source constraints call.
+do not depend on the sign-off procedures that the source constraints call.
 
 When you time the chip flat, the port delays, driving cells and loads of these
 files no longer apply. Keep the clocks and their uncertainty, the case

@@ -239,7 +239,7 @@ if {$step eq "compare"} {
 }
 
 # Constraints
-# The resolved constraints must read at the fast corner too, with no sign-off helper.
+# The resolved constraints must read at the fast corner too, with no sign-off procedures.
 if {$step eq "constraints"} {
     set sdc_file $::env(CHECK_SDC)
     puts "views check: reading [file tail $sdc_file] on the routed netlist at FF"

@@ -45,7 +45,7 @@ if {$::env(VIEW_STEP) eq "model"} {
 
 # Constraints with the port reference resolved
 # Both flow corners are loaded, as the flow reads them, so the reference pin is the one
-# the flow timed against. The written file names that pin and needs no sign-off helper.
+# the flow timed against. The written file names that pin and needs no sign-off procedures.
 if {$::env(VIEW_STEP) eq "constraints"} {
     set source_sdc $::env(VIEW_SOURCE_SDC)
     set written_sdc $::env(VIEW_WRITTEN_SDC)

@@ -1,4 +1,4 @@
-# Clock arrival helpers
+# Clock arrival procedures
 
 # Read the arrival of a rising clock edge at a pin
 # The value lies midway between the early and late arrival, in ps after the edge at
