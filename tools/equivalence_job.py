@@ -8,9 +8,6 @@ import sys
 def main():
     top, folder, libs = sys.argv[1], sys.argv[2], sys.argv[3:]
     threads = int(os.environ.get("THREADS", "8"))
-    # The reference reads past the end of a few arrays (its findings list them as x), so an
-    # x there may take any value. Datapath registers have no reset, so their start value is
-    # chosen once the reset has been seen.
     quoted = ", ".join(f"'{os.path.abspath(lib)}'" for lib in libs)
     job = f"""input_paths:
   - ['reference/reference.v', 'reference/reference.v.boxes']
@@ -19,8 +16,6 @@ verilog_design1_top: '{top}'
 verilog_design2_top: '{top}'
 liberty_files: [{quoted}]
 mode: replace
-golden_x: dont_care
-unset_registers: chosen_after_reset
 coarse_cells: true
 clock: ['clk', 'ring_clk']
 control_rule: off
