@@ -161,9 +161,10 @@ Own checks
 ----------
 
 * Equivalence of the routed netlist with the RTL: proved, with ``scan_en``
-  held at 0, the scan outputs removed, an ``x`` of the RTL taken as any
-  value and registers without reset free after reset. Those two settings
-  relax the proof.
+  held at 0 and the scan outputs removed. The first proofs also took an
+  ``x`` of the RTL as any value and left registers without reset free after
+  reset. Once the RTL read no array past its end, both settings were
+  dropped and the proof still holds, on the placed and the routed netlist.
 * Scan shift on the routed netlist: 16 chains (583 or 584 flops on
   ``clk``, 135 on ``ring_clk``) each deliver the pattern at exactly their
   length.
