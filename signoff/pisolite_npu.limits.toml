@@ -103,3 +103,15 @@ output_ns = [0.0, 4.0]
 figure = "tile_cycles_at_slice_width_4"
 value = "bench_tile_cycles * bench_slice_width / 4"
 max = 10500
+
+# outline at RTL freeze: 54% starting utilization at 1.6:1, long side east-west
+[[goal]]
+figure = "die_area_um2"
+min = 27500
+max = 27600
+
+[[goal]]
+figure = "die_aspect"
+value = "width_um / height_um"
+min = 1.55
+max = 1.65
