@@ -20,7 +20,6 @@ module npu_ring
   input  logic        ring_reset_in_core,
   input  logic        cfg_take,
   output logic        cfg_pending,
-  output logic        cfg_valid,
   output logic [1:0]  cfg_cin_groups,
   output logic [6:0]  cfg_cexp_m1,
   output logic        cfg_cout16,
@@ -305,7 +304,6 @@ module npu_ring
     end
   end
 
-  assign cfg_valid = core_config_valid;
   assign cfg_cin_groups = core_config.cin_groups;
   assign cfg_cexp_m1 = core_config.cexp_m1;
   assign cfg_cout16 = core_config.cout16;

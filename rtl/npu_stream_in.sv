@@ -18,7 +18,6 @@ module npu_stream_in
   output logic [7:0]   tile_wr_addr,
   output logic [127:0] tile_wr_data,
   output logic         tile_done,
-  output logic         tile_abort,
 
   // Next-layer table writes
   input  logic         layer_switch,
@@ -145,7 +144,7 @@ module npu_stream_in
   end
 
   // Ignore ibuf_free for a few cycles after a tile ends, so that the
-  // input buffer has taken tile_done or tile_abort into it
+  // input buffer has taken tile_done into it
   always_ff @(posedge clk) begin
     if (reset) begin
       tile_holdoff <= 2'd0;
@@ -209,12 +208,10 @@ module npu_stream_in
   always_ff @(posedge clk) begin
     if (reset) begin
       tile_done <= 1'b0;
-      tile_abort <= 1'b0;
       tables_loaded <= 3'b000;
       stream_error <= 1'b0;
     end else begin
       tile_done <= payload_good && dest == DEST_TILE;
-      tile_abort <= payload_error && dest == DEST_TILE;
       if (layer_switch)
         tables_loaded <= 3'b000;
       else if (payload_good)

@@ -27,7 +27,6 @@ module npu_ring_tb;
 
   logic        cfg_take = 1'b0;
   logic        cfg_pending;
-  logic        cfg_valid;
   logic [1:0]  cfg_cin_groups;
   logic [6:0]  cfg_cexp_m1;
   logic        cfg_cout16;
@@ -209,8 +208,8 @@ module npu_ring_tb;
   endfunction
 
   task automatic check_core(input config_t value, input logic valid, input string what);
-    if (core_config() !== value || cfg_valid !== valid)
-      fail($sformatf("%s: core holds %h valid %b, expected %h valid %b", what, core_config(), cfg_valid, value, valid));
+    if (core_config() !== value || dut.core_config_valid !== valid)
+      fail($sformatf("%s: core holds %h valid %b, expected %h valid %b", what, core_config(), dut.core_config_valid, value, valid));
   endtask
 
   // Read STATUS until a bit reaches a value

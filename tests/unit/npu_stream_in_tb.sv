@@ -10,7 +10,6 @@ module npu_stream_in_tb;
   localparam int WRITE_TILE = 0;
   localparam int WRITE_TABLE = 1;
   localparam int TILE_DONE = 2;
-  localparam int TILE_ABORT = 3;
   localparam int TABLE_LOADED = 4;
 
   typedef struct {
@@ -36,7 +35,6 @@ module npu_stream_in_tb;
   logic [7:0]   tile_wr_addr;
   logic [127:0] tile_wr_data;
   logic         tile_done;
-  logic         tile_abort;
   logic         layer_switch = 1'b0;
   logic [2:0]   table_wr_en;
   logic [7:0]   table_wr_addr;
@@ -200,10 +198,6 @@ module npu_stream_in_tb;
           good_packets++;
           model_role = 1;
         end else if (last || model_index == model_length - 1) begin
-          if (model_dest == 0) begin
-            item.kind = TILE_ABORT;
-            expected.push_back(item);
-          end
           model_error_event();
           model_role = last ? 1 : 0;
         end
@@ -230,7 +224,7 @@ module npu_stream_in_tb;
       fail($sformatf("event %0d, expected %0d", seen.kind, want.kind));
     else if ((seen.kind == WRITE_TILE || seen.kind == WRITE_TABLE) && (want.addr != seen.addr || want.data != seen.data))
       fail($sformatf("write to %0d, expected %0d", seen.addr, want.addr));
-    else if (seen.kind != WRITE_TILE && seen.kind != TILE_DONE && seen.kind != TILE_ABORT && want.table_index != seen.table_index)
+    else if (seen.kind != WRITE_TILE && seen.kind != TILE_DONE && want.table_index != seen.table_index)
       fail($sformatf("table %0d, expected %0d", seen.table_index, want.table_index));
   endtask
 
@@ -283,14 +277,8 @@ module npu_stream_in_tb;
           check_event(seen);
         end
       end
-      if (tile_done && tile_abort)
-        fail("tile_done with tile_abort");
       if (tile_done) begin
         seen.kind = TILE_DONE;
-        check_event(seen);
-      end
-      if (tile_abort) begin
-        seen.kind = TILE_ABORT;
         check_event(seen);
       end
       for (int t = 0; t < 3; t++) begin
