@@ -49,7 +49,7 @@ include tools/tools.mk
 include tools/sim.mk
 
 .PHONY: synth floorplan place ci-flow picture check-floorplan check-floorplan-fails clean-layout FORCE
-.PHONY: cts route gds clock-report clock-report-fails routed-picture signoff
+.PHONY: cts route gds clock-report clock-report-fails routed-picture signoff reset-bound reset-bound-fails
 .PHONY: ci model-test unit-test bench signoff-function signoff-early routed-netlist equivalence-routed own-checks
 
 # Stamp the content of a stage's inputs
@@ -178,6 +178,34 @@ clock-report-fails: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
 	done
 	@echo "the clock report rejects a lead window of 45 to 60 ps and a port limit of 0.5 ps"
 
+# Reset bound
+# Every endpoint that the reset pins reach must lie under their max-delay bound, in both
+# modes, on the extracted final layout.
+RESET_BOUND_REPORT := $(LAYOUT_DIR)/reset_bound.rpt
+
+$(RESET_BOUND_REPORT): $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef scripts/reset_bound.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	REPORT_STAGE=$(LAYOUT_DIR)/final.odb REPORT_SPEF=$(LAYOUT_DIR)/final.spef \
+	$(call run_script,scripts/reset_bound.tcl,reset_bound); \
+	status=$$?; grep -E '^(FAIL|func|shift|  |[0-9]+ endpoints)' $(LAYOUT_DIR)/reset_bound.log > $@.new; \
+	cat $@.new; test $$status -eq 0
+	mv $@.new $@
+
+reset-bound: $(RESET_BOUND_REPORT)
+
+# Show the report failing on constraints without the bound
+reset-bound-fails: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
+	for mode in func shift; do \
+	    grep -v '^set_max_delay .* -from \[get_ports {rst_n ring_rst_n}\]' constraints/$$mode.sdc > $(LAYOUT_DIR)/no_reset_bound_$$mode.sdc; \
+	done
+	FUNC_SDC=$(LAYOUT_DIR)/no_reset_bound_func.sdc SHIFT_SDC=$(LAYOUT_DIR)/no_reset_bound_shift.sdc \
+	REPORT_STAGE=$(LAYOUT_DIR)/final.odb REPORT_SPEF=$(LAYOUT_DIR)/final.spef \
+	$(call run_script,scripts/reset_bound.tcl,bad_reset_bound); \
+	status=$$?; grep -E '^(FAIL|[0-9]+ endpoints)' $(LAYOUT_DIR)/bad_reset_bound.log; \
+	test $$status -eq 1 || { echo "the reset bound report ended with $$status, not 1"; exit 1; }
+	grep -Eq '^FAIL  func: .* from rst_n has no bound' $(LAYOUT_DIR)/bad_reset_bound.log
+	grep -Eq '^FAIL  shift: .* from ring_rst_n has no bound' $(LAYOUT_DIR)/bad_reset_bound.log
+	@echo "the reset bound report rejects constraints without the bound on the reset pins"
+
 # Checks for every landing
 $(STAMP_DIR)/flow_checks.sum: $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/5_scan_stitch.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETUP) flow/flow_checks.tcl)
@@ -276,3 +304,6 @@ clean-layout:
 
 # Hand-off views
 include views.mk
+
+# Late change
+include eco.mk

@@ -70,10 +70,12 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_data[*] ring_ou
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid ring_out_frame}]
 
 # Resets
-# rst_n and ring_rst_n assert asynchronously into npu_reset_sync, whose release is
-# synchronous, so only a bound of one core period is kept on the wire to it.
+# rst_n and ring_rst_n clear the first two stages of npu_reset_sync in both clock
+# domains, and the reset that the logic sees, assertion and release alike, comes out
+# of the two-stage synchronizer behind them. The pins are asynchronous, so only a bound
+# of one core period is kept on the wire to those clear pins, four for each pin.
 set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n ring_rst_n}]
-# Hold has no meaning on an asynchronous assertion.
+# Hold has no meaning on an asynchronous pin.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings
