@@ -183,3 +183,99 @@ Findings
        low once. The ring sees every core reset, however short, and drops
        its request
      - Bench run ``core_reset`` (short pulse while a commit is pending)
+
+Late change
+-----------
+
+The plan of the saturating accumulate (the specification's Late change
+section) was reviewed before the RTL patch by a reviewer with no part in
+it, who worked from the requirements and the specification alone. The
+reviewer worked overflow at both ends, the first slice's clear, the last
+slice's output, scan, the write after its read and the ECO conditions
+through the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - About 650 new cells, each splitting a run of filler cells, and a
+       refill of the whole block would make most fillers new instances,
+       well past 1,000. The count was not defined
+     - serious
+     - The count is the sign-off command's ``cells_added`` plus
+       ``cells_moved``, a goal that fails above 1,000, with fillers counted.
+       Fillers are taken out only where new cells go, and only those gaps
+       are filled again
+     - ECO sign-off (goal on the instance count)
+   * - E2
+     - The 100 ps kept at freeze covers the select on the write path, but
+       the range limit adds about 100 ps more in series on the path into
+       ``sum_in``, which had no stated budget
+     - moderate
+     - The frozen routed slack of both endpoint groups is recorded before
+       the ECO (at SS with the flow's extraction, +134.3 ps at the write
+       pins and +224.0 ps at ``sum_in`` on the layout of run 04), so the
+       series form stands. Timing is repaired on the new cells only
+     - ECO sign-off (setup at SS), ECO run record
+   * - E3
+     - A saturated sum limited to 2^23 - 1 before a bias of -2^23 gives a
+       requantization input of -1, so the INT8 output is near 0 and not 127
+     - moderate
+     - Stated as the behaviour of the block in the specification and the
+       interface. A flag that holds the limit past the bias would add
+       registers, which the ECO must not. The model adds the bias after the
+       limit too
+     - Model tests, top-level saturation run
+   * - E4
+     - A preset near 2^31 - 1 followed by a zero or negative operand never
+       overflows, and every value above 2^23 gives the same output, so a
+       wrong limit value (0x7FFFFFFE) passes a check of the outputs alone
+     - moderate
+     - The case generator keeps only presets after which the model
+       overflows, at both ends. The register file's simulation model
+       compares the word written after the preset with the model's 32-bit
+       value, so the limit itself is checked
+     - Top-level saturation run, mutants of the ECO configuration
+   * - E5
+     - A preset at a slice boundary can land before the last write of its
+       row and be overwritten, and a hierarchical path to the memory does
+       not exist in the netlist
+     - moderate
+     - The model takes the preset on an observed write (address and write
+       count), inside the model, so RTL and netlist runs behave alike
+     - Top-level saturation run on RTL and on both netlists (sign-off
+       ``gatesim``)
+   * - E6
+     - The checks left out the scan shift and reset simulations on the ECO
+       netlist
+     - moderate
+     - Both run on the routed ECO netlist, beside the project's own
+       equivalence job
+     - ECO own checks
+   * - E7
+     - The range limit placed beside ``sum_in`` takes 32 bits of each lane
+       across to the band in place of 25
+     - minor
+     - None. The new cells start at the centre of their pins, which puts
+       the limit between the channel and the registers, and the 56 extra
+       nets are short
+     - ECO sign-off (routing)
+   * - E8
+     - 32 products of -128 by -128 give exactly 2^19, so the expansion sum
+       is not below 2^19
+     - minor
+     - The specification says at most 2^19. The accumulator is 21 bits wide
+       and holds it
+     - None needed
+   * - E9
+     - The specification said every SRAM input is driven from a register,
+       which the partial-sum write data never was
+     - minor
+     - The specification names that exception
+     - None needed

@@ -121,8 +121,8 @@ Number ranges
 
 The products are INT8 by INT8 (the depthwise and projection inputs are
 between 0 and 127), so a product is at most 2^14 in magnitude. With at most
-32 input channels the expansion sum stays below 2^19, the depthwise sum of 9
-products below 2^18, and with at most 128 expanded channels a partial sum
+32 input channels the expansion sum is at most 2^19 (held in a 21-bit
+accumulator), the depthwise sum of 9 products below 2^18, and with at most 128 expanded channels a partial sum
 below 2^21. With a 24-bit bias every requantization input stays below 2^24
 in magnitude, so a 25-bit by 16-bit product is exact. No input at the ports
 can drive a partial sum near the 32-bit limit.
@@ -168,8 +168,9 @@ Memories
 Every macro sits behind a wrapper (``npu_sram_sp_256x64``,
 ``npu_sram_sp_256x128``, ``npu_sram_2p_128x64``). The project has its own
 simulation model of each macro in ``sim/``, because the platform's register
-file model has other ports. Every SRAM input is driven from a register and
-all read data is registered before use. The SRAM clocks are never gated.
+file model has other ports. Every SRAM input is driven from a register,
+except the partial-sum write data, which comes from the accumulate in the
+same cycle, and all read data is registered before use. The SRAM clocks are never gated.
 All SRAM views are typical-only, so every timing and power figure that rests
 on them is an estimate.
 
@@ -311,10 +312,127 @@ Late change
 -----------
 
 After the block closes, the accumulate must saturate to the signed 32-bit
-range, still in one cycle. That is about 8 lanes of overflow detection and a
-32-bit select, roughly 300 cells. It is made as an ECO on the signed-off
-database, with outline, pins and macros unchanged and at most 1,000
-instances added or moved, so the accumulate's channel is kept below 60%
-density. Because no input at the ports can drive a partial sum past 2^21,
-the change is shown by a unit testbench of the accumulate with full-range
-operands, and the full testbench must still pass unchanged.
+range, still in one cycle. The change is made as an ECO on the signed-off
+database of the frozen block, with outline, pins and macro placement
+unchanged, at most 1,000 instances added or moved, and the targets of the
+frozen block.
+
+Function
+~~~~~~~~
+
+Each of the eight lanes keeps its 32-bit adder. The sum overflows when the
+stored value and the operand have the same sign and the sum has the other.
+The written value is then the limit of that sign (2^31 - 1 or -2^31), and
+otherwise the sum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Written value
+   * - First slice of a tile
+     - The stored register is cleared, so the value is the operand. An
+       18-bit operand can't overflow.
+   * - Middle slice
+     - ``sat32(stored + operand)``, written two cycles after the read as
+       before
+   * - Last slice
+     - ``sat32(stored + operand)`` goes to the output stage and is not
+       written back
+
+The output stage takes 25 bits of the final sum, which is exact only below
+2^24. A saturated sum would reach it with its upper bits cut off, so the
+output stage now limits the sum it takes to the range -2^23 to 2^23 - 1.
+With a bias of 24 bits the requantization input then stays within 25 bits,
+as before. Note that the bias is added after the limit, so a sum past the
+range gives ``requantize(end of range + bias)``, which is not always the
+INT8 limit when the bias has the other sign. Below 2^21 neither limit acts,
+so every legal layer gives the same outputs as the frozen block, and the
+reference model applies both limits in the same order.
+
+Logic and placement
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Logic
+     - Cells (estimate)
+     - Where it is placed
+   * - Overflow detection and 32-bit select, eight lanes
+     - 300
+     - In the accumulate channel between the two pairs of partial-sum
+       macros, between the ``stored`` and ``operand`` registers and the
+       write pins
+   * - Range limit of the output stage, eight lanes of 25 bits
+     - 250
+     - Beside the ``sum_in`` registers of the output stage
+
+The accumulate path from the registered read data through the adder and
+the select to the write port must meet setup at SS. 100 ps of it was kept
+free at RTL freeze for the select. The limit of the output stage lies on
+the path from the same registers to ``sum_in``, which has no macro setup to
+meet.
+
+ECO flow
+~~~~~~~~
+
+The frozen RTL, testbench and scripts stay as they are. The RTL change and
+every test change are patches in ``eco/``, which ``make`` applies to a copy
+under ``build/eco/``. The ECO then runs as one scripted stage on the routed
+database of the frozen block.
+
+#. The patched RTL is synthesized with the frozen block's settings.
+   The adders' outputs are kept as named nets, so the new logic starts
+   where the frozen adders end.
+#. The new logic between the adders, the registers and the macro write
+   pins or ``sum_in`` registers is copied into the routed database.
+   Registers keep their names, and the loads of each adder output move to
+   the new select.
+#. The new cells start at the centre of their pins. With every frozen cell
+   locked, the detailed placer makes room for them. Only the filler cells
+   in the way are taken out, and only those gaps are filled again.
+#. Global routing runs incrementally, the wires of every net whose pins
+   changed are taken out, and the detailed router routes them.
+#. Timing is repaired where the change cost slack, on the new cells only,
+   and the layout is filled and written as GDS, DEF, netlist and SPEF.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition
+     - Checked by
+   * - Saturation at both limits, not saturating just inside them, first
+       slice clear, write at most 4 cycles after the read
+     - A unit testbench of the patched accumulate
+   * - Clamped outputs at the ports
+     - A top-level run of the patched testbench, with one partial-sum word
+       preset near each limit through the register file's simulation
+       model between slices, checked against the reference model
+   * - Every other function unchanged
+     - The frozen testbench on the patched RTL, and equivalence of the ECO
+       netlist with the patched RTL, by the sign-off command and by the
+       project's own equivalence job
+   * - Written word after a preset
+     - The register file's simulation model compares the word written
+       after the preset with the model's 32-bit value
+   * - Scan and reset of the ECO netlist
+     - The scan shift simulation through all 16 chains and the four-state
+       reset simulation, on the routed ECO netlist
+   * - Outline, pins, pin order, ports and clock tree unchanged
+     - The sign-off command's frozen check against the frozen database
+   * - Macro origins and orientations unchanged
+     - The floorplan check against the frozen DEF
+   * - At most 1,000 instances added or moved
+     - A goal on the sign-off command's figures ``cells_added`` and
+       ``cells_moved``, which fails above 1,000, with removed and resized
+       cells reported beside it. Filler cells count like any other cell, so
+       they are taken out only where new cells go
+   * - Targets of the frozen block
+     - The whole sign-off of the ECO, with the frozen block's limits
