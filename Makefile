@@ -48,7 +48,7 @@ export DESIGN_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: synth floorplan place ci-flow picture check-floorplan check-floorplan-fails clean-layout FORCE
+.PHONY: synth floorplan place ci-flow picture check-floorplan check-floorplan-fails check-utilization-fails clean-layout FORCE
 .PHONY: cts route gds clock-report clock-report-fails routed-picture signoff reset-bound reset-bound-fails
 .PHONY: ci model-test unit-test bench signoff-function signoff-early routed-netlist equivalence-routed own-checks
 
@@ -238,6 +238,19 @@ check-floorplan-fails:
 	done
 	@echo "the floorplan check rejects tests/cases/bad_floorplan.def for each planted fault"
 
+# Show the utilization check failing on a die drawn for another netlist
+# The placed layout's die, made 3 um taller, leaves the synthesized cells about 2
+# points under the starting utilization, past the check's 1 point.
+check-utilization-fails: $(LAYOUT_DIR)/5_scan_stitch.odb
+	sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/echo "DIEAREA ( 0 0 ) ( \1 $$((\2 + 3000)) ) ;"/e' \
+	    $(LAYOUT_DIR)/5_scan_stitch.def > $(LAYOUT_DIR)/taller_die.def
+	grep -m 1 '^DIEAREA' $(LAYOUT_DIR)/taller_die.def
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/taller_die.def --settings flow/settings.tcl \
+	    --netlist $(DESIGN_NETLIST) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(LAYOUT_DIR)/taller_die.rpt; \
+	status=$$?; grep -E 'utilization|failed' $(LAYOUT_DIR)/taller_die.rpt; test $$status -eq 1
+	grep -Eq '^FAIL  starting utilization [0-9.]+% within 1 point of 54%' $(LAYOUT_DIR)/taller_die.rpt
+	@echo "the floorplan check rejects a starting utilization 2 points off"
+
 # Continuous integration
 # The sign-off command judges the bench, mutants and the placed constraints; the own
 # scripts cover the model, the unit benches and the floorplan targets.
@@ -258,7 +271,7 @@ signoff-function:
 signoff-early: $(LAYOUT_DIR)/5_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_scan_stitch.def
 
-ci: model-test unit-test signoff-function ci-flow check-floorplan-fails signoff-early
+ci: model-test unit-test signoff-function ci-flow check-floorplan-fails check-utilization-fails signoff-early
 
 # Layout picture
 # Cells are drawn only from 0.25 um a pixel down, and their outlines fill the image with

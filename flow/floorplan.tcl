@@ -30,18 +30,26 @@ foreach inst [$block getInsts] {
 
 # Size the core
 # The die is the core: macros stand flush with its south edge and pins sit on it.
-set core_area [expr {$macro_area + $cell_area / $core_utilization}]
-set core_width [expr {sqrt($core_area * $core_aspect)}]
-set core_height [expr {$core_width / $core_aspect}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set width_step [expr {8 * $site_width}]
-set core_width [expr {ceil($core_width / $width_step) * $width_step}]
+# Before RTL freeze the starting utilization and aspect sized it; since then the
+# outline is held, and the starting utilization that it gives is reported.
+if {[info exists frozen_outline]} {
+    lassign $frozen_outline core_width core_height
+} else {
+    set core_area [expr {$macro_area + $cell_area / $core_utilization}]
+    set core_width [expr {sqrt($core_area * $core_aspect)}]
+    set core_height [expr {$core_width / $core_aspect}]
+    set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+    set width_step [expr {8 * $site_width}]
+    set core_width [expr {ceil($core_width / $width_step) * $width_step}]
+}
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 puts [format "core %.3f x %.3f um, aspect %.3f, macros %.1f um2, cells with scan %.1f um2" \
     $core_width $core_height [expr {$core_width / $core_height}] $macro_area $cell_area]
+set starting_utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+puts [format "starting utilization %.1f%% (target %.0f%%)" [expr {100 * $starting_utilization}] [expr {100 * $core_utilization}]]
 
 # Find the wall columns
 set wall_height 0.0

@@ -210,9 +210,25 @@ def main():
         else:
             channel_cells += area
     core_free = (die_x1 - die_x0) * (die_y1 - die_y0) - macro_area
-    utilization = (band_cells + channel_cells) / core_free
+    placed_utilization = (band_cells + channel_cells) / core_free
     target = float(settings["core_utilization"][0])
-    check(abs(utilization - target) <= 0.04, f"utilization {100 * utilization:.1f}% near {100 * target:.0f}%")
+    # Starting utilization: the synthesized cells, flops at the size of their scan twins,
+    # over the core less the macros. Without a netlist the placed cells stand in.
+    if synthesized is not None:
+        started = 0.0
+        for name, master in synthesized.items():
+            if name in macros or master not in sizes or classes.get(master, "").startswith("BLOCK"):
+                continue
+            twin = re.sub(r"^DFFHQNx(\d)_", r"SDFHx\1_", master)
+            w, h = sizes[twin if twin in sizes else master]
+            started += w * h * dbu * dbu
+        utilization = started / core_free
+        label = "starting utilization"
+    else:
+        utilization = placed_utilization
+        label = "utilization of the placed cells"
+    check(abs(utilization - target) <= 0.01, f"{label} {100 * utilization:.1f}% within 1 point of {100 * target:.0f}%")
+    print(f"note  placed utilization {100 * placed_utilization:.1f}%, with the cells that the layout added")
     limit = float(settings["band_density_limit"][0])
     band_density = band_planned / band_rows if band_rows else 1.0
     label = "synthesized cells in the band" if synthesized is not None else "band density"
