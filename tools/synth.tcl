@@ -35,6 +35,13 @@ set_design_rules -same_polarity
 # Read constraints
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
+# Keep named nets
+# An ECO's synthesis keeps the nets where its new logic starts, so that the logic
+# between them and the registers can be taken into the routed database.
+if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
+    set_dont_touch [get_nets $::env(SYNTH_KEEP_NETS)]
+}
+
 # Build
 synthesize -stages $out_dir/stages
 
