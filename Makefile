@@ -49,7 +49,7 @@ include tools/tools.mk
 include tools/sim.mk
 
 .PHONY: synth floorplan place ci-flow picture check-floorplan check-floorplan-fails check-utilization-fails clean-layout FORCE
-.PHONY: cts route gds clock-report clock-report-fails routed-picture signoff reset-bound reset-bound-fails
+.PHONY: cts route gds clock-report clock-report-fails routed-picture signoff reset-bound reset-bound-fails hold-report
 .PHONY: ci model-test unit-test bench signoff-function signoff-early routed-netlist equivalence-routed own-checks
 
 # Stamp the content of a stage's inputs
@@ -177,6 +177,20 @@ clock-report-fails: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
 	    grep -Eq "$$failure" $(LAYOUT_DIR)/bad_clock.rpt || { echo "missing: $$failure"; exit 1; }; \
 	done
 	@echo "the clock report rejects a lead window of 45 to 60 ps and a port limit of 0.5 ps"
+
+# Hold buffer report
+# The hold buffers by the endpoints they serve, with the slack they give at SS and FF
+# in both modes, on the extracted final layout.
+HOLD_REPORT := $(LAYOUT_DIR)/hold_buffers.rpt
+
+$(HOLD_REPORT): $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef scripts/hold_buffers.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	REPORT_STAGE=$(LAYOUT_DIR)/final.odb REPORT_SPEF=$(LAYOUT_DIR)/final.spef \
+	$(call run_script,scripts/hold_buffers.tcl,hold_buffers); \
+	status=$$?; grep -Ev '^(\[|read |generated-by)' $(LAYOUT_DIR)/hold_buffers.log > $@.new; \
+	cat $@.new; test $$status -eq 0
+	mv $@.new $@
+
+hold-report: $(HOLD_REPORT)
 
 # Reset bound
 # Every endpoint that the reset pins reach must lie under their max-delay bound, in both

@@ -329,7 +329,9 @@ set_clock_uncertainty -setup [expr {$setup_uncertainty + $accumulate_margin}] $a
 # Repair setup and hold
 # Both corners are loaded, so hold is repaired at SS and FF together.
 repair_timing -setup
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 report_macro_hold_buffers "clock tree"
 
 # Legalize

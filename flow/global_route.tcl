@@ -22,7 +22,9 @@ set accumulate_clock_pins [get_pins -hierarchical u_psum/*/u_macro/wclk]
 set_clock_uncertainty -setup [expr {$setup_uncertainty + $accumulate_margin}] $accumulate_clock_pins
 global_route -start_incremental
 repair_timing -setup
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 report_macro_hold_buffers "global route"
 
 # Repair slew and load, scan enable included

@@ -121,6 +121,9 @@ set clock_slew_limit 60
 # Repair after the tree
 # Hold is repaired at both corners with this much in hand, in ps.
 set hold_margin 10
+# The delay cells pad a port register's hold with fewer and smaller cells than buffers.
+# They fall under the bar on fractional drives, so hold repair lifts it for them.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Routing
 # Capacity kept back on every signal layer at global route, as the platform gives it.
