@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_reports.tcl]
+source [file join [file dirname [info script]] macro_pins.tcl]
 source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
 read_stage 8_global_route
 set ::clock_tree_built 1
@@ -10,32 +11,9 @@ set_propagated_clock [all_clocks]
 set_wire_values
 
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set tech [ord::get_db_tech]
 
 # Keep vias off the macro pin edges
-# The register files have a pin on every third M4 track, close beside their supply
-# straps. A V4 dropped onto such a pin leaves its M4 enclosure too near the strap or the
-# obstruction, so the pins are entered along M4 from the channel instead. The strips are
-# removed again once the route stands.
-lassign $macro_pin_via_keepout outside inside
-set keepouts {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set pin_x [lindex [[lindex [$inst getITerms] 0] getAvgXY] 1]
-    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-        set x1 [expr {[$box xMin] - round($outside * $dbu)}]
-        set x2 [expr {[$box xMin] + round($inside * $dbu)}]
-    } else {
-        set x1 [expr {[$box xMax] - round($inside * $dbu)}]
-        set x2 [expr {[$box xMax] + round($outside * $dbu)}]
-    }
-    lappend keepouts [odb::dbObstruction_create $block [$tech findLayer V4] $x1 [$box yMin] $x2 [$box yMax]]
-}
-puts "[llength $keepouts] V4 keep-out strips along the macro pin edges"
+set keepouts [add_macro_pin_via_keepouts $block $macro_pin_via_keepout]
 
 # Route the nets
 lassign [split $signal_layers -] bottom_layer top_layer
