@@ -15,8 +15,16 @@ TABLE_WORDS = 256
 OUTPUT_RECORD_BASE = 128
 TILE_SIZE = 8
 MAX_LENGTH = 256
+SLICE_WIDTH = 2
+LANES = 8
 MASK64 = (1 << 64) - 1
 MASK128 = (1 << 128) - 1
+
+# Number ranges of the partial sums and of the output stage's input
+SUM_MIN = -(1 << 31)
+SUM_MAX = (1 << 31) - 1
+OUTPUT_SUM_MIN = -(1 << 23)
+OUTPUT_SUM_MAX = (1 << 23) - 1
 
 # Ignored fields
 RECORD_IGNORED_BITS = (0xFF << 24) | (0x7 << 53) | (1 << 63)
@@ -289,15 +297,70 @@ def depthwise_sums(config, weights, expanded):
     return result
 
 
-def projection_sums(config, weights, depthwise):
+def slice_count(config):
+    return (config.cexp + SLICE_WIDTH - 1) // SLICE_WIDTH
+
+
+def saturate(value):
+    return clamp(value, SUM_MIN, SUM_MAX)
+
+
+@dataclass(frozen=True)
+class Preset:
+    # Replaces the partial sums of some lanes of one store word with value, as
+    # written back after the given slice of a tile. Tiles count in tile order,
+    # and pixel is 8 r + c within the tile.
+    tile: int
+    pixel: int
+    half: int
+    lanes: tuple
+    slice: int
+    value: int
+
+
+def preset_sums(config, presets):
+    replaced = {}
+    tiles = config.tiles()
+    for preset in presets:
+        if not 0 <= preset.tile < len(tiles):
+            raise ValueError(f"preset tile {preset.tile} outside the layer's {len(tiles)} tiles")
+        tx, ty, w, h = tiles[preset.tile]
+        row, col = divmod(preset.pixel, TILE_SIZE)
+        if not (0 <= preset.pixel < TILE_SIZE * TILE_SIZE and row < h and col < w):
+            raise ValueError(f"preset pixel {preset.pixel} outside the {w} x {h} tile")
+        if not 0 <= preset.half < config.cout // LANES:
+            raise ValueError(f"preset half {preset.half} outside Cout {config.cout}")
+        if not preset.lanes or any(not 0 <= lane < LANES for lane in preset.lanes):
+            raise ValueError(f"preset lanes {preset.lanes} not within 0..{LANES - 1}")
+        # The last slice's sums go to the output stage and are never written back
+        if not 0 <= preset.slice < slice_count(config) - 1:
+            raise ValueError(f"preset slice {preset.slice} is not written back; the layer has {slice_count(config)} slices")
+        if not SUM_MIN <= preset.value <= SUM_MAX:
+            raise ValueError(f"preset value {preset.value} outside 32 bits")
+        for lane in preset.lanes:
+            key = (TILE_SIZE * ty + row, TILE_SIZE * tx + col, LANES * preset.half + lane, preset.slice)
+            replaced[key] = preset.value
+    return replaced
+
+
+def projection_sums(config, weights, depthwise, presets=()):
+    replaced = preset_sums(config, presets)
+    slices = [range(SLICE_WIDTH * k, min(SLICE_WIDTH * k + SLICE_WIDTH, config.cexp))
+              for k in range(slice_count(config))]
     result = []
-    for row in depthwise:
+    for y, row in enumerate(depthwise):
         out_row = []
-        for pixel in row:
-            out_row.append([
-                sum(pixel[e] * weights.projection[e][o] for e in range(config.cexp))
-                for o in range(config.cout)
-            ])
+        for x, pixel in enumerate(row):
+            sums = []
+            for o in range(config.cout):
+                # Accumulate slice by slice in the store's order, saturating each
+                # sum, from a register that the first slice clears
+                acc = 0
+                for k, channels in enumerate(slices):
+                    acc = saturate(acc + sum(pixel[e] * weights.projection[e][o] for e in channels))
+                    acc = replaced.get((y, x, o, k), acc)
+                sums.append(acc)
+            out_row.append(sums)
         result.append(out_row)
     return result
 
@@ -308,13 +371,18 @@ def residual_value(config, pixel, o):
     return 0
 
 
+def limit_output_sum(acc):
+    return clamp(acc, OUTPUT_SUM_MIN, OUTPUT_SUM_MAX)
+
+
 def output_stage(config, weights, sums, image):
     result = []
     for y, row in enumerate(sums):
         out_row = []
         for x, pixel in enumerate(row):
             out_row.append([
-                clamp(requantize(acc, weights.output_records[o]) + residual_value(config, image[y][x], o), -128, 127)
+                clamp(requantize(limit_output_sum(acc), weights.output_records[o])
+                      + residual_value(config, image[y][x], o), -128, 127)
                 for o, acc in enumerate(pixel)
             ])
         result.append(out_row)
@@ -331,12 +399,12 @@ class LayerResult:
     output: list
 
 
-def run_layer(config, weights, image):
+def run_layer(config, weights, image, presets=()):
     exp_sums = expansion_sums(config, weights, image)
     expanded = apply_records(exp_sums, weights.expansion_records)
     dw_sums = depthwise_sums(config, weights, expanded)
     depthwise = apply_records(dw_sums, weights.depthwise_records)
-    proj_sums = projection_sums(config, weights, depthwise)
+    proj_sums = projection_sums(config, weights, depthwise, presets)
     output = output_stage(config, weights, proj_sums, image)
     return LayerResult(exp_sums, expanded, dw_sums, depthwise, proj_sums, output)
 

@@ -147,6 +147,128 @@ def test_residual_off_and_unclamped_sum():
     assert model.run_layer(config, weights, image).output == [[[127] * 8]]
 
 
+# Saturating partial sums
+
+CENTRE_TAP = [0, 0, 0, 0, 1, 0, 0, 0, 0]
+
+
+def slice_layer(slice_sums):
+    # One pixel whose depthwise results are all 1, so that slice k adds
+    # slice_sums[k] to every lane of both halves
+    config = Config(cin=8, cexp=model.SLICE_WIDTH * len(slice_sums), cout=16, width=1, height=1, residual=False)
+    weights = constant_layer(config, expanded_value=1, taps=CENTRE_TAP, projection_value=0)
+    weights.projection = [[slice_sum if channel == 0 else 0] * 16 for slice_sum in slice_sums
+                          for channel in range(model.SLICE_WIDTH)]
+    return config, weights
+
+
+def final_sums(config, weights, presets):
+    image = [[[0] * config.cin]]
+    depthwise = model.apply_records(model.depthwise_sums(config, weights, model.apply_records(
+        model.expansion_sums(config, weights, image), weights.expansion_records)), weights.depthwise_records)
+    return model.projection_sums(config, weights, depthwise, presets)[0][0]
+
+
+def lane_preset(value, slice_index=0, lanes=(0,), half=0):
+    return model.Preset(tile=0, pixel=0, half=half, lanes=lanes, slice=slice_index, value=value)
+
+
+@pytest.mark.parametrize("stored, added, expected", [
+    (model.SUM_MAX - 5, 6, model.SUM_MAX),
+    (model.SUM_MAX, 6, model.SUM_MAX),
+    (model.SUM_MAX - 6, 6, model.SUM_MAX),
+    (model.SUM_MAX - 8, 6, model.SUM_MAX - 2),
+    (model.SUM_MIN + 5, -6, model.SUM_MIN),
+    (model.SUM_MIN, -6, model.SUM_MIN),
+    (model.SUM_MIN + 6, -6, model.SUM_MIN),
+    (model.SUM_MIN + 8, -6, model.SUM_MIN + 2),
+    (model.SUM_MAX, -6, model.SUM_MAX - 6),
+    (model.SUM_MIN, 6, model.SUM_MIN + 6),
+])
+def test_partial_sum_saturates_at_both_limits(stored, added, expected):
+    config, weights = slice_layer([4, added])
+    sums = final_sums(config, weights, [lane_preset(stored, lanes=(3,), half=1)])
+    assert sums[8 + 3] == expected
+    assert sums[:8 + 3] + sums[8 + 4:] == [4 + added] * 15
+
+
+def test_saturation_follows_slice_order():
+    # Saturating after each slice keeps the loss of the +6, which a single
+    # saturation at the end, or the slices in reverse order, would not
+    config, weights = slice_layer([2, 6, -6])
+    assert final_sums(config, weights, [lane_preset(model.SUM_MAX - 2)])[0] == model.SUM_MAX - 6
+    config, weights = slice_layer([-2, -6, 6])
+    assert final_sums(config, weights, [lane_preset(model.SUM_MIN + 2)])[0] == model.SUM_MIN + 6
+
+
+def test_preset_replaces_the_word_of_its_slice():
+    config, weights = slice_layer([2, 4, 8])
+    assert final_sums(config, weights, [lane_preset(100, slice_index=0)])[0] == 112
+    assert final_sums(config, weights, [lane_preset(100, slice_index=1)])[0] == 108
+    assert final_sums(config, weights, [])[0] == 14
+
+
+@pytest.mark.parametrize("preset", [
+    lane_preset(0, slice_index=1),
+    lane_preset(model.SUM_MAX + 1),
+    lane_preset(model.SUM_MIN - 1),
+    lane_preset(0, half=2),
+    lane_preset(0, lanes=(8,)),
+    model.Preset(tile=1, pixel=0, half=0, lanes=(0,), slice=0, value=0),
+    model.Preset(tile=0, pixel=8, half=0, lanes=(0,), slice=0, value=0),
+])
+def test_preset_outside_the_store_is_an_error(preset):
+    config, weights = slice_layer([1, 1])
+    with pytest.raises(ValueError):
+        final_sums(config, weights, [preset])
+
+
+def test_preset_in_a_later_tile():
+    config = Config(cin=8, cexp=4, cout=8, width=10, height=9, residual=False)
+    weights = constant_layer(config, expanded_value=1, taps=CENTRE_TAP, projection_value=1)
+    image = [[[0] * 8 for _ in range(10)] for _ in range(9)]
+    # Tile 3 is the 2 x 1 corner tile at x = 8, y = 8; pixel 1 is its second column
+    preset = model.Preset(tile=3, pixel=1, half=0, lanes=(2, 5), slice=0, value=-1000)
+    sums = model.run_layer(config, weights, image, [preset]).projection_sums
+    assert sums[8][9] == [4, 4, -998, 4, 4, -998, 4, 4]
+    assert all(pixel == [4] * 8 for y, row in enumerate(sums) for x, pixel in enumerate(row) if (y, x) != (8, 9))
+
+
+# Output stage range limit
+
+@pytest.mark.parametrize("acc, bias, expected", [
+    (model.OUTPUT_SUM_MAX, -(1 << 23), -1),
+    (model.OUTPUT_SUM_MAX + 1, -(1 << 23), -1),
+    (model.SUM_MAX, -(1 << 23), -1),
+    (model.OUTPUT_SUM_MAX - 1, -(1 << 23), -2),
+    (model.OUTPUT_SUM_MIN, (1 << 23) - 1, -1),
+    (model.OUTPUT_SUM_MIN - 1, (1 << 23) - 1, -1),
+    (model.SUM_MIN, (1 << 23) - 1, -1),
+    (model.OUTPUT_SUM_MIN + 1, (1 << 23) - 1, 0),
+    (1 << 21, -(1 << 21) - 3, -3),
+])
+def test_output_stage_limits_its_sum(acc, bias, expected):
+    config = Config(cin=8, cexp=1, cout=8, width=1, height=1, residual=True)
+    weights = constant_layer(config, expanded_value=0, taps=[0] * 9, projection_value=0,
+                             output_record=Record(bias, 1, 0))
+    image = [[[5, 0, 0, 0, 0, 0, 0, 0]]]
+    output = model.output_stage(config, weights, [[[acc] * 8]], image)
+    assert output == [[[expected + 5] + [expected] * 7]]
+
+
+def test_saturated_sum_reaches_the_outputs():
+    # Lane 0 saturates high and lane 1 low. Each output is then the end of the
+    # output stage's range, shown exactly by a bias at the other end.
+    config, weights = slice_layer([2, 6])
+    for row in weights.projection:
+        row[1] = -row[1]
+    weights.output_records = [Record(-(1 << 23), 1, 0), Record((1 << 23) - 1, 1, 0)] + [IDENTITY] * 14
+    presets = [lane_preset(model.SUM_MAX - 3, lanes=(0,)), lane_preset(model.SUM_MIN + 3, lanes=(1,))]
+    result = model.run_layer(config, weights, [[[0] * 8]], presets)
+    assert result.projection_sums[0][0][:3] == [model.SUM_MAX, model.SUM_MIN, 8]
+    assert result.output == [[[-1, -1] + [8] * 14]]
+
+
 # Packets
 
 def test_header_layout():
