@@ -209,19 +209,20 @@ through the plan.
        well past 1,000. The count was not defined
      - serious
      - The count is the sign-off command's ``cells_added`` plus
-       ``cells_moved``, a goal that fails above 1,000, with fillers counted.
-       Fillers are taken out only where new cells go, and only those gaps
-       are filled again
+       ``cells_moved``, a goal that fails above 1,000. The command leaves
+       fill out of both counts (a trial with two fillers taken out and one
+       put in counted none), so the ECO takes the fill out and puts it back
+       after routing. Repair sizes cells before it adds buffers
      - ECO sign-off (goal on the instance count)
    * - E2
      - The 100 ps kept at freeze covers the select on the write path, but
        the range limit adds about 100 ps more in series on the path into
        ``sum_in``, which had no stated budget
      - moderate
-     - The frozen routed slack of both endpoint groups is recorded before
-       the ECO (at SS with the flow's extraction, +134.3 ps at the write
-       pins and +224.0 ps at ``sum_in`` on the layout of run 04), so the
-       series form stands. Timing is repaired on the new cells only
+     - The range limit moves into ``npu_psum`` and is computed from the
+       sum beside the saturation, so it adds no gate in series. The frozen
+       routed slack of both endpoint groups is printed by the ECO before
+       it starts, and timing is repaired on the new cells only
      - ECO sign-off (setup at SS), ECO run record
    * - E3
      - A saturated sum limited to 2^23 - 1 before a bias of -2^23 gives a
@@ -262,9 +263,8 @@ through the plan.
      - The range limit placed beside ``sum_in`` takes 32 bits of each lane
        across to the band in place of 25
      - minor
-     - None. The new cells start at the centre of their pins, which puts
-       the limit between the channel and the registers, and the 56 extra
-       nets are short
+     - The limit is part of ``npu_psum`` and is placed in the channel
+       with the saturation
      - ECO sign-off (routing)
    * - E8
      - 32 products of -128 by -128 give exactly 2^19, so the expansion sum

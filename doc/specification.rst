@@ -343,13 +343,19 @@ otherwise the sum.
 
 The output stage takes 25 bits of the final sum, which is exact only below
 2^24. A saturated sum would reach it with its upper bits cut off, so the
-output stage now limits the sum it takes to the range -2^23 to 2^23 - 1.
-With a bias of 24 bits the requantization input then stays within 25 bits,
-as before. Note that the bias is added after the limit, so a sum past the
-range gives ``requantize(end of range + bias)``, which is not always the
-INT8 limit when the bias has the other sign. Below 2^21 neither limit acts,
-so every legal layer gives the same outputs as the frozen block, and the
-reference model applies both limits in the same order.
+final sum that the accumulate hands to the output stage is also limited, to
+the range -2^23 to 2^23 - 1. With a bias of 24 bits the requantization
+input then stays within 25 bits, as before. Note that the bias is added
+after the limit, so a sum past the range gives ``requantize(end of range +
+bias)``, which is not always the INT8 limit when the bias has the other
+sign. Below 2^21 neither limit acts, so every legal layer gives the same
+outputs as the frozen block, and the reference model applies both limits in
+the same order.
+
+Both selects are computed side by side from the sum, so the range limit
+adds no gate to the saturation's path. A sum is in range when it did not
+overflow and its bits 31 to 23 are equal, and otherwise the final sum takes
+the end of the range on the side of the saturated sum's sign.
 
 Logic and placement
 ~~~~~~~~~~~~~~~~~~~
@@ -366,15 +372,16 @@ Logic and placement
      - In the accumulate channel between the two pairs of partial-sum
        macros, between the ``stored`` and ``operand`` registers and the
        write pins
-   * - Range limit of the output stage, eight lanes of 25 bits
+   * - Range limit of the final sum, eight lanes of 25 bits
      - 250
-     - Beside the ``sum_in`` registers of the output stage
+     - In the same channel, between the adders and the output stage's
+       ``sum_in`` registers
 
 The accumulate path from the registered read data through the adder and
 the select to the write port must meet setup at SS. 100 ps of it was kept
-free at RTL freeze for the select. The limit of the output stage lies on
-the path from the same registers to ``sum_in``, which has no macro setup to
-meet.
+free at RTL freeze for the select. The range limit lies on the path from the
+same registers to ``sum_in``, which has no macro setup to meet. Only
+``npu_psum`` changes, and the output stage keeps its frozen logic.
 
 ECO flow
 ~~~~~~~~

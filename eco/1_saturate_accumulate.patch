@@ -1,31 +1,53 @@
 --- a/rtl/npu_psum.sv
 +++ b/rtl/npu_psum.sv
-@@ -37,6 +37,8 @@
+@@ -37,7 +37,11 @@
    logic [63:0] read_data [4];
    logic [PSUM_WIDTH-1:0] stored [8];
    logic [PSUM_WIDTH-1:0] operand [8];
 +  logic [PSUM_WIDTH-1:0] sum [8];
 +  logic overflow [8];
++  logic in_range [8];
    logic [PSUM_WIDTH-1:0] accumulated [8];
++  logic [PSUM_WIDTH-1:0] limited [8];
  
    // Read one word per request, except on the first slice
-@@ -76,10 +78,14 @@
+   always_ff @(posedge clk) begin
+@@ -76,10 +80,24 @@
      end
    end
  
 -  // Accumulate, straight into the write port
-+  // Accumulate and saturate, straight into the write port
-+  // A sum overflows when both addends share a sign that the sum lacks, and it
-+  // then takes the limit of the addends' sign.
++  // Accumulate
    always_comb begin
      for (int i = 0; i < 8; i++) begin
 -      accumulated[i] = stored[i] + operand[i];
 +      sum[i] = stored[i] + operand[i];
++    end
++  end
++
++  // Saturate, straight into the write port
++  // A sum overflows when both addends share a sign that the sum lacks, and it then
++  // takes the limit of that sign. The output stage takes 25 bits, so its sum is also
++  // limited to -2^23 .. 2^23 - 1, from the sum itself so that both selects run side by
++  // side.
++  always_comb begin
++    for (int i = 0; i < 8; i++) begin
 +      overflow[i] = stored[i][PSUM_WIDTH-1] == operand[i][PSUM_WIDTH-1] && sum[i][PSUM_WIDTH-1] != stored[i][PSUM_WIDTH-1];
++      in_range[i] = !overflow[i] && (sum[i][PSUM_WIDTH-1:REQUANT_WIDTH-2] == '0 || sum[i][PSUM_WIDTH-1:REQUANT_WIDTH-2] == '1);
 +      accumulated[i] = overflow[i] ? {stored[i][PSUM_WIDTH-1], {(PSUM_WIDTH - 1){~stored[i][PSUM_WIDTH-1]}}} : sum[i];
++      limited[i] = in_range[i] ? sum[i] : {{(PSUM_WIDTH - REQUANT_WIDTH + 2){accumulated[i][PSUM_WIDTH-1]}}, {(REQUANT_WIDTH - 2){~accumulated[i][PSUM_WIDTH-1]}}};
      end
    end
  
+@@ -102,7 +120,7 @@
+   assign final_half = write_addr[0];
+ 
+   for (genvar i = 0; i < 8; i++) begin : g_final
+-    assign final_sum[PSUM_WIDTH*i +: PSUM_WIDTH] = accumulated[i];
++    assign final_sum[PSUM_WIDTH*i +: PSUM_WIDTH] = limited[i];
+   end
+ 
+ `ifndef SYNTHESIS
 --- a/design.json
 +++ b/design.json
 @@ -1,28 +1,28 @@
@@ -102,40 +124,3 @@
    "macros": [
      "fakeram_256x64",
      "fakeram_256x128",
---- a/rtl/npu_output.sv
-+++ b/rtl/npu_output.sv
-@@ -56,6 +56,9 @@
-   token_t final_token;
-   token_t stage_token [6];
-   token_t residual_token;
-+  logic [PSUM_WIDTH-1:0] final_lane [8];
-+  logic in_range [8];
-+  logic [REQUANT_WIDTH-1:0] sum_limited [8];
-   logic [REQUANT_WIDTH-1:0] sum_in [8];
-   logic signed [9:0] scaled [8];
-   logic signed [9:0] scaled_hold [8];
-@@ -110,10 +113,22 @@
-     end
-   end
- 
--  // Take the sums, which stay below 2^21
-+  // Limit the sums to the range of the requantization
-+  // Only a saturated accumulate reaches past 2^23, and its upper bits would be
-+  // cut off here, so such a sum takes the end of the range. With a 24-bit bias
-+  // the first requantization stage then stays within its 25 bits.
-+  always_comb begin
-+    for (int i = 0; i < 8; i++) begin
-+      final_lane[i] = final_sum[PSUM_WIDTH*i +: PSUM_WIDTH];
-+      in_range[i] = final_lane[i][PSUM_WIDTH-1:REQUANT_WIDTH-2] == '0 || final_lane[i][PSUM_WIDTH-1:REQUANT_WIDTH-2] == '1;
-+      sum_limited[i] = in_range[i] ? final_lane[i][REQUANT_WIDTH-1:0] : {{2{final_lane[i][PSUM_WIDTH-1]}}, {(REQUANT_WIDTH - 2){~final_lane[i][PSUM_WIDTH-1]}}};
-+    end
-+  end
-+
-+  // Take the sums
-   always_ff @(posedge gated_clk) begin
-     for (int i = 0; i < 8; i++) begin
--      sum_in[i] <= final_sum[PSUM_WIDTH*i +: REQUANT_WIDTH];
-+      sum_in[i] <= sum_limited[i];
-     end
-   end
- 
