@@ -11,6 +11,17 @@ ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/
 
 .PHONY: eco-source
 
+# Saturation case
+# The case exists only in the copy and is generated there, never committed.
+# Its run presets a partial sum through plusargs that the generator prints,
+# which must stand exactly so in one of the copy's bench runs.
+define eco_saturate_case
+	plusargs=$$(python3 $(ECO_SRC)/model/gen_cases.py saturate | tee /dev/stderr | sed -n 's/^  plusargs //p'); \
+	if [ -z "$$plusargs" ]; then echo "the saturation case was not generated"; exit 1; fi; \
+	grep -qF -- "+case=saturate $$plusargs\"" $(ECO_SRC)/design.json \
+	    || { echo "no bench run in $(ECO_SRC)/design.json has +case=saturate $$plusargs"; exit 1; }
+endef
+
 $(STAMP_DIR)/eco_source.sum: FORCE
 	$(call content_stamp,$(ECO_PATCHES) $(ECO_COPIED_FILES))
 
@@ -21,6 +32,56 @@ $(ECO_SRC)/design.json: $(STAMP_DIR)/eco_source.sum
 	    echo "applying $$patch"; \
 	    patch -p1 --no-backup-if-mismatch --quiet -d $(ECO_SRC) < $$patch || exit 1; \
 	done
+	$(eco_saturate_case)
 	touch $@
 
 eco-source: $(ECO_SRC)/design.json
+
+# Tests of the copy
+ECO_TESTS := $(BUILD)/eco_tests
+
+.PHONY: eco-unit-test eco-bench eco-tests-fail-frozen
+
+eco-unit-test: $(ECO_SRC)/design.json
+	UNIT_BUILD=$(abspath $(ECO_TESTS))/unit bash $(ECO_SRC)/tests/run_units.sh
+
+eco-bench: $(ECO_SRC)/design.json
+	BENCH_BUILD=$(abspath $(ECO_TESTS))/bench bash $(ECO_SRC)/tests/run_bench.sh
+
+# Show the new tests failing on the frozen RTL
+# A second copy takes back the frozen partial-sum store and output stage, and
+# keeps only the new unit bench and the saturation run. The saturation run is
+# made twice, because the register file's check of the written word stops it
+# before the outputs are compared. As it stands it must fail on that word, and
+# without the check it must fail on its outputs. Every failure must come from a
+# wrong value, not from a build error or a time-out.
+ECO_FROZEN := $(ECO_TESTS)/frozen
+ECO_FROZEN_RTL := rtl/npu_psum.sv
+ECO_FROZEN_UNIT := $(abspath $(ECO_FROZEN))/unit
+ECO_FROZEN_BENCH := $(abspath $(ECO_FROZEN))/bench
+
+eco-tests-fail-frozen: $(ECO_SRC)/design.json
+	rm -rf $(ECO_FROZEN) && mkdir -p $(ECO_FROZEN)
+	cp -r $(ECO_SRC) $(ECO_FROZEN)/src
+	cp $(ECO_FROZEN_RTL) $(ECO_FROZEN)/src/rtl/
+	find $(ECO_FROZEN)/src/tests/unit -name '*_tb.sv' ! -name npu_psum_tb.sv -delete
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); runs = [run for run in design["bench"]["plusargs"] if "+case=saturate" in run]; assert len(runs) == 1 and " +regfile_expect=" in runs[0], "one saturation run with a word check expected"; design["bench"]["plusargs"] = runs + [runs[0].split(" +regfile_expect=")[0]]; json.dump(design, open(sys.argv[1], "w"), indent=2)' $(ECO_FROZEN)/src/design.json
+	@echo "unit bench on the frozen RTL"
+	UNIT_BUILD=$(ECO_FROZEN_UNIT) bash $(ECO_FROZEN)/src/tests/run_units.sh > $(ECO_FROZEN)/unit.log 2>&1; \
+	status=$$?; cat $(ECO_FROZEN)/unit.log; \
+	test $$status -ne 0 || { echo "the unit bench passes on the frozen RTL"; exit 1; }
+	grep -q '^FAIL  npu_psum: exit' $(ECO_FROZEN)/unit.log || { echo "the unit bench did not run to its verdict"; exit 1; }
+	grep '^FAIL ' $(ECO_FROZEN_UNIT)/npu_psum_tb/run.log | head -12
+	@echo "saturation run on the frozen RTL, with and without the check of the written word"
+	BENCH_BUILD=$(ECO_FROZEN_BENCH) bash $(ECO_FROZEN)/src/tests/run_bench.sh > $(ECO_FROZEN)/bench.log 2>&1; \
+	status=$$?; cat $(ECO_FROZEN)/bench.log; \
+	test $$status -ne 0 || { echo "the saturation run passes on the frozen RTL"; exit 1; }
+	word_log=$$(ls $(ECO_FROZEN_BENCH)/run.*case=saturate*regfile_expect=*.log); \
+	output_log=$$(ls $(ECO_FROZEN_BENCH)/run.*case=saturate*.log | grep -v regfile_expect=); \
+	grep -q 'regfile expect: write .* expected' "$$word_log" \
+	    || { echo "the saturation run did not fail on the written word"; exit 1; }; \
+	grep -q 'BENCH FAIL' "$$output_log" && grep -q 'MISMATCH output' "$$output_log" \
+	    || { echo "the saturation run without the word check did not fail on its outputs"; exit 1; }; \
+	grep -h 'regfile expect: write' "$$word_log" | head -4; \
+	grep -h 'MISMATCH' "$$output_log" | head -12
+	@echo "both new tests fail on the frozen partial-sum store"
