@@ -49,7 +49,7 @@ eco-bench: $(ECO_SRC)/design.json
 	BENCH_BUILD=$(abspath $(ECO_TESTS))/bench bash $(ECO_SRC)/tests/run_bench.sh
 
 # Show the new tests failing on the frozen RTL
-# A second copy takes back the frozen partial-sum store and output stage, and
+# A second copy takes back the frozen partial-sum store, and
 # keeps only the new unit bench and the saturation run. The saturation run is
 # made twice, because the register file's check of the written word stops it
 # before the outputs are compared. As it stands it must fail on that word, and
