@@ -15,3 +15,18 @@ proc write_route_markers {report} {
 proc count_wiring_faults {} {
     check_wiring
 }
+
+# Open a trial that a failed route can be taken back to
+proc begin_route_trial {} {
+    begin_trial
+}
+
+# Take a failed route back, wires and all
+proc undo_route_trial {} {
+    end_trial -undo
+}
+
+# Keep the route of the trial
+proc keep_route_trial {} {
+    end_trial -keep
+}
