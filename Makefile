@@ -49,8 +49,8 @@ include tools/tools.mk
 include tools/sim.mk
 
 .PHONY: synth floorplan place ci-flow picture check-floorplan check-floorplan-fails check-utilization-fails clean-layout FORCE
-.PHONY: cts route gds clock-report clock-report-fails routed-picture signoff reset-bound reset-bound-fails hold-report
-.PHONY: ci model-test unit-test bench signoff-function signoff-early routed-netlist equivalence-routed own-checks
+.PHONY: cts route gds clock-report clock-report-fails routed-picture signoff signoff-frozen signoff-eco reset-bound reset-bound-fails hold-report
+.PHONY: ci model-test unit-test bench signoff-function signoff-early routed-netlist equivalence-routed own-checks eco-function
 
 # Stamp the content of a stage's inputs
 # The stamp file changes only when that content does, so a fresh checkout redoes nothing.
@@ -100,7 +100,7 @@ $(STAMP_DIR)/8_global_route.sum: $(LAYOUT_DIR)/7_clock_tree.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/7_clock_tree.odb $(FUNC_SDC) $(LAYOUT_SETUP) $(LAYOUT_SHARED) flow/global_route.tcl)
 
 $(STAMP_DIR)/9_detail_route.sum: $(LAYOUT_DIR)/8_global_route.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/8_global_route.odb $(FUNC_SDC) $(LAYOUT_SETUP) $(LAYOUT_SHARED) flow/detail_route.tcl)
+	$(call content_stamp,$(LAYOUT_DIR)/8_global_route.odb $(FUNC_SDC) $(LAYOUT_SETUP) $(LAYOUT_SHARED) flow/macro_pins.tcl flow/detail_route.tcl)
 
 $(STAMP_DIR)/10_finish.sum: $(LAYOUT_DIR)/9_detail_route.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/9_detail_route.odb $(FUNC_SDC) $(LAYOUT_SETUP) $(LAYOUT_SHARED) flow/finish.tcl)
@@ -127,10 +127,14 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := fake.*
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py
+define merge_gds
 	$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech $(KLAYOUT_TECH) \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
-	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(LAYOUT_DIR)/gds.log
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(dir $@)gds.log
+endef
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py
+	$(merge_gds)
 
 gds: $(LAYOUT_DIR)/final.gds
 
@@ -285,7 +289,14 @@ signoff-function:
 signoff-early: $(LAYOUT_DIR)/5_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_scan_stitch.def
 
-ci: model-test unit-test signoff-function ci-flow check-floorplan-fails check-utilization-fails signoff-early
+ECO_SIGNOFF_CONFIG := signoff/pisolite_npu_eco.toml
+
+# The ECO's patched copy: its unit benches, its bench under the sign-off command, and
+# the new tests failing on the frozen partial-sum store
+eco-function: eco-unit-test eco-tests-fail-frozen
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_eco_function
+
+ci: model-test unit-test signoff-function ci-flow check-floorplan-fails check-utilization-fails signoff-early eco-function
 
 # Layout picture
 # Cells are drawn only from 0.25 um a pixel down, and their outlines fill the image with
@@ -313,7 +324,9 @@ routed-picture: $(LAYOUT_DIR)/final.def
 # Sign-off
 # Everything is built from the RTL to the GDS, and the own checks run, before the
 # sign-off command. Use make -k to have it run when an own check fails.
-signoff: $(LAYOUT_DIR)/final.gds $(CLOCK_REPORT) check-floorplan own-checks
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: $(LAYOUT_DIR)/final.gds $(CLOCK_REPORT) $(RESET_BOUND_REPORT) $(HOLD_REPORT) check-floorplan own-checks
 	signoff run $(SIGNOFF_CONFIG)
 
 # Own checks of the routed layout
@@ -334,3 +347,125 @@ include views.mk
 
 # Late change
 include eco.mk
+
+# ECO synthesis
+# The patched RTL is synthesized as the frozen block was, keeping the partial sums
+# as named nets, where the new logic starts.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+FROZEN_LAYOUT_DIR := $(LAYOUT_DIR)
+ECO_CONE := $(ECO_DIR)/cone.txt
+
+$(STAMP_DIR)/eco_synth.sum: $(ECO_SRC)/design.json FORCE
+	$(call content_stamp,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS))
+
+$(ECO_NETLIST): private SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_NETLIST): private RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_NETLIST): private export SYNTH_KEEP_NETS := u_psum/sum[*]
+$(ECO_NETLIST): $(STAMP_DIR)/eco_synth.sum
+	$(run_synthesis)
+	python3 scripts/cell_count.py $@ $(SLOW_LIBS) | tee $(ECO_SYNTH_DIR)/cell_count.rpt
+
+# Cone of the new logic
+# From the kept partial sums and the registers to the partial-sum write pins and
+# the output stage's sum registers.
+$(ECO_CONE): $(ECO_NETLIST) scripts/eco_cone.py
+	python3 scripts/eco_cone.py --netlist $< --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --keep 'u_psum/sum\[\d+\]\[\d+\]' \
+	    --ends 'u_psum/g_ram\[\d\]\.u_ram/u_macro/wdata_in\[\d+\]' 'u_output/sum_in\[\d+\]\[\d+\]\$$_DFF_P_/D' \
+	    --out $@
+
+# ECO layout
+# The first stage takes the new logic into the routed frozen database, places and
+# repairs it; the second routes, fills and writes the ECO's final database, DEF and SPEF.
+$(STAMP_DIR)/eco_placed.sum: $(ECO_CONE) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef FORCE
+	$(call content_stamp,$(ECO_CONE) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(FUNC_SDC) $(LAYOUT_SETUP) \
+	    $(LAYOUT_SHARED) flow/eco.tcl)
+
+$(ECO_LAYOUT_DIR)/eco_placed.odb: private LAYOUT_DIR := $(ECO_LAYOUT_DIR)
+$(ECO_LAYOUT_DIR)/eco_placed.odb: private export ECO_START := $(FROZEN_LAYOUT_DIR)/final.odb
+$(ECO_LAYOUT_DIR)/eco_placed.odb: private export ECO_START_SPEF := $(FROZEN_LAYOUT_DIR)/final.spef
+$(ECO_LAYOUT_DIR)/eco_placed.odb: private export ECO_CONE := $(ECO_CONE)
+$(ECO_LAYOUT_DIR)/eco_placed.odb: $(STAMP_DIR)/eco_placed.sum
+	$(call run_layout,eco)
+
+$(STAMP_DIR)/eco_route.sum: $(ECO_LAYOUT_DIR)/eco_placed.odb FORCE
+	$(call content_stamp,$(ECO_LAYOUT_DIR)/eco_placed.odb $(FUNC_SDC) $(LAYOUT_SETUP) $(LAYOUT_SHARED) \
+	    flow/macro_pins.tcl flow/eco_route.tcl)
+
+$(ECO_LAYOUT_DIR)/final.odb: private LAYOUT_DIR := $(ECO_LAYOUT_DIR)
+$(ECO_LAYOUT_DIR)/final.odb: $(STAMP_DIR)/eco_route.sum
+	$(call run_layout,eco_route)
+
+$(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.spef: $(ECO_LAYOUT_DIR)/final.odb
+	test -s $@ && touch $@
+
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def scripts/merge_gds.py
+	$(merge_gds)
+
+$(ECO_LAYOUT_DIR)/final.v: private LAYOUT_DIR := $(ECO_LAYOUT_DIR)
+$(ECO_LAYOUT_DIR)/final.v: $(ECO_LAYOUT_DIR)/final.def flow/write_netlist.tcl
+	$(call run_script,flow/write_netlist.tcl,write_netlist)
+
+# Own checks of the ECO
+# The routed ECO netlist is proved equal to the patched RTL, and the scan shift and
+# reset simulations run on it as on the frozen block's.
+$(ECO_DIR)/equivalence/passed: private EQUIV_DIR := $(ECO_DIR)/equivalence
+$(ECO_DIR)/equivalence/passed: private SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_DIR)/equivalence/passed: private RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_DIR)/equivalence/passed: $(ECO_LAYOUT_DIR)/final.v $(ECO_NETLIST)
+	$(call run_equivalence,$<)
+	touch $@
+
+eco-own-checks: $(ECO_LAYOUT_DIR)/final.v $(ECO_DIR)/equivalence/passed
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_SIM_DIR=$(ECO_DIR)/scan_sim
+	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO_LAYOUT_DIR)/final.v DESIGN_NETLIST=$(ECO_NETLIST) RESET_X_DIR=$(ECO_DIR)/reset_x
+
+# Floorplan check of the ECO
+# Beside the frozen block's checks, every macro must keep its origin and orientation.
+check-floorplan-eco: $(ECO_LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.def
+	python3 scripts/check_floorplan.py --def $(ECO_LAYOUT_DIR)/final.def --settings flow/settings.tcl \
+	    --netlist $(ECO_NETLIST) --frozen $(LAYOUT_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# Show the check failing on a moved macro
+# One partial-sum macro of the ECO's DEF is shifted one site east.
+check-eco-macros-fails: $(ECO_LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.def
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text, count = re.subn(r"(- u_psum\\/g_ram\\\[0\\\]\.u_ram\\/u_macro fakeregfile_128x64 .*?\( )(\d+)", \
+	        lambda match: match.group(1) + str(int(match.group(2)) + 54), text, count=1); \
+	    assert count == 1, "no partial-sum macro in the DEF"; open(sys.argv[2], "w").write(text)' \
+	    $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/moved_macro.def
+	python3 scripts/check_floorplan.py --def $(ECO_LAYOUT_DIR)/moved_macro.def --settings flow/settings.tcl \
+	    --frozen $(LAYOUT_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(ECO_LAYOUT_DIR)/moved_macro.rpt; \
+	status=$$?; grep -E 'macros at the origin|failed' $(ECO_LAYOUT_DIR)/moved_macro.rpt; test $$status -eq 1
+	grep -Eq '^FAIL  16 macros at the origin and orientation of .* \(1 differ: u_psum/g_ram\[0\]\.u_ram/u_macro\)' \
+	    $(ECO_LAYOUT_DIR)/moved_macro.rpt
+	@echo "the floorplan check rejects an ECO with a partial-sum macro moved one site"
+
+# Picture of the accumulate channel
+# The macros and the cells that the ECO added, without the frozen cells and wires,
+# around the partial-sum macros.
+ECO_PICTURE ?= runs/images/$(DESIGN_TOP)_eco_channel.png
+
+eco-picture: $(ECO_LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.def
+	mkdir -p $(dir $(ECO_PICTURE))
+	python3 scripts/eco_added_def.py $(ECO_LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/eco_added.def
+	PICTURE=$(ECO_LAYOUT_DIR)/eco_picture.png PICTURE_DEF=$(ECO_LAYOUT_DIR)/eco_added.def \
+	PICTURE_AREA='140 0 200 100' PICTURE_RESOLUTION=0.05 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
+	    -log $(ECO_LAYOUT_DIR)/eco_picture.log scripts/picture.tcl > /dev/null
+	magick $(ECO_LAYOUT_DIR)/eco_picture.png -resize 50% -colors 16 $(ECO_PICTURE)
+	@echo "picture written to $(ECO_PICTURE)"
+
+# ECO sign-off
+# The ECO starts from the frozen block's routed database, and its sign-off runs after
+# the frozen block's, one at a time.
+signoff-eco: $(ECO_LAYOUT_DIR)/final.gds check-floorplan-eco check-eco-macros-fails eco-own-checks
+	signoff run $(ECO_SIGNOFF_CONFIG)
+
+.PHONY: eco-synth eco-layout eco-gds check-floorplan-eco check-eco-macros-fails eco-own-checks eco-picture
+eco-synth: $(ECO_NETLIST)
+eco-layout: $(ECO_LAYOUT_DIR)/final.odb
+eco-gds: $(ECO_LAYOUT_DIR)/final.gds

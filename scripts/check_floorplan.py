@@ -120,6 +120,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--netlist", help="synthesized netlist, whose cells the floorplan was sized for")
+    parser.add_argument("--frozen", help="DEF of the frozen block, whose macros an ECO must keep in place")
     options = parser.parse_args()
 
     failures = []
@@ -176,6 +177,18 @@ def main():
             check(False, f"wall column {name} hangs from the wall top")
         previous_x = min(xs)
     check(order_good, "macro wall in data-flow order from west to east")
+
+    # Macros of the frozen block
+    if options.frozen:
+        frozen = read_def(options.frozen)
+        frozen_macros = {name: item for name, item in frozen["components"].items()
+                         if classes.get(item["master"], "").startswith("BLOCK")}
+        changed = sorted(name for name in frozen_macros.keys() | macros.keys()
+                         if (frozen_macros.get(name, {}).get("at"), frozen_macros.get(name, {}).get("orient"))
+                         != (macros.get(name, {}).get("at"), macros.get(name, {}).get("orient")))
+        check(len(frozen_macros) == 16 and not changed,
+              f"{len(frozen_macros)} macros at the origin and orientation of {options.frozen}"
+              + (f" ({len(changed)} differ: {', '.join(changed[:4])})" if changed else ""))
 
     # Densities
     taps = {name for name, item in design["components"].items() if classes.get(item["master"], "") == "CORE WELLTAP"}

@@ -1,0 +1,83 @@
+# Saturating accumulate ECO, routing
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] stage_reports.tcl]
+source [file join [file dirname [info script]] macro_pins.tcl]
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
+read_stage eco_placed
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_wire_values
+
+set block [ord::get_db_block]
+set accumulate_ends {u_psum/*/u_macro/wdata_in* u_output/sum_in*/D}
+
+# Count the router's markers
+proc marker_count {report} {
+    set file [open $report]
+    set count [regexp -all {violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# Route the nets in detail
+# Where new wires meet frozen ones at the partial-sum pin edges, the router's random
+# choices decide whether it closes: with one order of choices two new nets share an M4
+# track out of a pin and one drops its via onto the pin, beside the macro's straps. A
+# route that leaves markers is taken back, wires and all, and the router runs again with
+# the next seed, in a fixed order, so the stage repeats exactly.
+lassign [split $signal_layers -] bottom_layer top_layer
+set closed 0
+foreach seed {0 1 2 3} {
+    begin_route_trial
+    set keepouts [add_macro_pin_via_keepouts $block $macro_pin_via_keepout]
+    detailed_route -output_drc $layout_dir/eco_route_drc.rpt -or_seed $seed \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    foreach keepout $keepouts {
+        odb::dbObstruction_destroy $keepout
+    }
+    write_route_markers $layout_dir/eco_route_seed$seed.rpt
+    set markers [marker_count $layout_dir/eco_route_seed$seed.rpt]
+    puts "route with seed $seed: $markers markers"
+    if {!$markers} {
+        keep_route_trial
+        set closed 1
+        break
+    }
+    undo_route_trial
+}
+if {!$closed} {
+    error "the ECO route leaves markers with every seed"
+}
+
+# Fill the rows and check the route
+filler_placement $filler_cells
+global_connect
+check_placement
+write_route_markers $layout_dir/eco_route_check.rpt
+set route_markers [report_route_markers $layout_dir/eco_route_check.rpt "ECO"]
+set faults [count_wiring_faults]
+puts "wiring faults: $faults"
+if {$route_markers || $faults} {
+    error "the ECO route has $route_markers router violations and $faults wiring faults"
+}
+
+# Write the layout
+write_db $layout_dir/final.odb
+write_def $layout_dir/final.def
+
+# Extract and time
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $layout_dir/final.spef
+foreach scene {slow fast} {
+    read_spef -corner $scene $layout_dir/final.spef
+}
+report_corner_timing "ECO routed"
+foreach pattern $accumulate_ends {
+    set pins [get_pins -hierarchical $pattern]
+    set worst [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]
+    puts [format "ECO routed: %s worst setup %.2f ps at SS" $pattern $worst]
+}
+report_checks -path_delay max -corner slow -through [get_pins eco_*/*] \
+    -fields {capacitance slew fanout} > $layout_dir/eco_worst.rpt
