@@ -7,6 +7,9 @@ import re
 import subprocess
 import sys
 
+# Fill and decap cells carry no logic, so a routed DEF's figures leave them out
+FILL_PATTERN = re.compile(r"(FILLER|DECAP)")
+
 SETTINGS_DUMP = r"""
 source [lindex $argv 0]
 foreach name [lsort [info vars]] {
@@ -211,7 +214,7 @@ def main():
         if name in macros:
             macro_area += area
             continue
-        if name in taps or item["at"] is None:
+        if name in taps or item["at"] is None or FILL_PATTERN.match(item["master"]):
             continue
         if item["at"][1] + h * dbu / 2 >= wall_top:
             band_cells += area
@@ -254,7 +257,7 @@ def main():
     flavors = {}
     for name, item in design["components"].items():
         match = re.search(r"_ASAP7_75t_(L|R|SL)$", item["master"])
-        if match and name not in taps:
+        if match and name not in taps and not FILL_PATTERN.match(item["master"]):
             flavors[match.group(1)] = flavors.get(match.group(1), 0) + 1
     counted = sum(flavors.values())
     slvt_share = flavors.get("SL", 0) / counted if counted else 0.0
