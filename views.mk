@@ -1,6 +1,6 @@
 # Hand-off views
 
-VIEWS_DIR := $(BUILD)/views
+VIEWS_DIR ?= $(BUILD)/views/frozen
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 VIEW_THREADS ?= 4
 VIEW_STAGE := $(LAYOUT_DIR)/final.odb
@@ -14,7 +14,7 @@ BLOCK_SIZE := 209.952 131.220
 
 include tools/views.mk
 
-.PHONY: views
+.PHONY: views level-views compare-abstracts compare-abstracts-fails
 
 # Fail on a missing view
 define need_view
@@ -48,8 +48,16 @@ define check_view
 	status=$${PIPESTATUS[0]}; grep -q '^views check $(1): passed$$' $(VIEW_CHECK_DIR)/$(1)$(3).log && test $$status -eq 0
 endef
 
-# The layout is not rebuilt here. Its files must be in place from make gds routed-netlist.
+# Views of the frozen block and of the ECO
+# Each level's views are written by a make of their own, from that level's layout.
 views:
+	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(BUILD)/views/frozen
+	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(BUILD)/views/eco LAYOUT_DIR=$(ECO_LAYOUT_DIR)
+	$(MAKE) --no-print-directory compare-abstracts
+
+# The layout is not rebuilt here. Its files must be in place from make gds routed-netlist,
+# and for the ECO from make eco-gds and its netlist.
+level-views:
 	@echo "views: reading the routed layout from $(LAYOUT_DIR)"
 	@for file in $(VIEW_INPUTS); do \
 	    test -s $$file || { echo "FAIL  views: no $$file; run make gds routed-netlist first"; exit 1; }; \
@@ -87,3 +95,21 @@ views:
 
 	@ls -l $(VIEWS_DIR) | grep -v '\.log$$'
 	@echo "views: written to $(VIEWS_DIR) and checked"
+
+# Compare the ECO's abstract with the frozen block's
+# The outline, the pins and the obstructions must be the same.
+ABSTRACTS := $(BUILD)/views/frozen/$(DESIGN_TOP).lef $(BUILD)/views/eco/$(DESIGN_TOP).lef
+
+compare-abstracts:
+	python3 scripts/compare_abstracts.py $(ABSTRACTS)
+
+# Show the comparison failing on an abstract with one pin moved
+compare-abstracts-fails:
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text, count = re.subn(r"(PIN clk\b.*?RECT\s+)([0-9.]+)", lambda match: match.group(1) + "%.3f" % (float(match.group(2)) + 0.144), text, count=1, flags=re.S); \
+	    assert count == 1, "no pin clk in the abstract"; open(sys.argv[2], "w").write(text)' \
+	    $(word 2,$(ABSTRACTS)) $(BUILD)/views/moved_pin.lef
+	python3 scripts/compare_abstracts.py $(word 1,$(ABSTRACTS)) $(BUILD)/views/moved_pin.lef > $(BUILD)/views/moved_pin.rpt; \
+	status=$$?; cat $(BUILD)/views/moved_pin.rpt; test $$status -eq 1
+	grep -q '^FAIL  pin clk' $(BUILD)/views/moved_pin.rpt
+	@echo "the abstract comparison rejects an abstract with the clock pin moved"

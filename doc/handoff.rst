@@ -1,12 +1,22 @@
 Hand-off views
 ==============
 
-Pisolite-NPU goes to the chip top as a hard block of 209.952 x 131.220 um. You
-can build every view that the chip integration needs from the signed-off
-layout with ``make views``. The views are written to ``build/views`` and
-checked there. The layout itself is not rebuilt, so ``make gds routed-netlist``
-must have run first. Otherwise the target stops and names the missing file.
-The commands for the layout tool are described in ``tools/README.rst``.
+Pisolite-NPU goes to the chip top as a hard block of 209.952 x 131.220 um, in
+two versions. The frozen block is the one signed off at RTL freeze, and the
+ECO is the same layout with the saturating accumulate of the late change. You
+can build every view that the chip integration needs for both with ``make
+views``. The views are written to ``build/views/frozen`` and
+``build/views/eco`` and checked there. The layouts themselves are not
+rebuilt, so ``make gds routed-netlist eco-gds`` and the ECO's netlist (``make
+build/eco/layout/final.v``) must have run first. Otherwise the target stops
+and names the missing file. The commands for the layout tool are described in
+``tools/README.rst``.
+
+Each version's views come from its own routed database: the frozen block's
+from ``build/layout`` (sign-off run 05), the ECO's from ``build/eco/layout``
+(sign-off run 06). The two differ only inside the block. Pins,
+pin order, outline and obstructions are the same, which ``make views``
+checks by comparing the two abstracts, and the port budgets are the same.
 
 Views
 -----
@@ -21,8 +31,9 @@ Views
    * - Abstract
      - ``pisolite_npu.lef``
      - ``write_abstract_lef`` on the final database. It contains every signal
-       pin, the ``VDD`` and ``VSS`` pins with their M8 and M9 straps, and the
-       obstructions of M1 to M7
+       pin, the ``VDD`` and ``VSS`` pins with their M8 and M9 straps, and
+       obstructions that block every layer in use below M8 over the whole
+       die, so that it does not follow the cells and wires inside
    * - Timing models
      - ``pisolite_npu_SS.lib``, ``pisolite_npu_TT.lib``,
        ``pisolite_npu_FF.lib``
@@ -30,13 +41,15 @@ Views
        of the final layout. Each corner has a session of its own
    * - Routed netlist
      - ``pisolite_npu.v``
-     - Copy of ``build/layout/final.v``, without fill, decap or tap cells
+     - Copy of the level's ``final.v``, without fill, decap or tap cells
    * - Parasitics
      - ``pisolite_npu.spef``
-     - Copy of ``build/layout/final.spef``, from the flow's extraction
+     - Copy of the level's ``final.spef``, from the flow's extraction. ASAP7
+       has one set of extraction rules, so this one file serves SS, TT and
+       FF
    * - Layout
      - ``pisolite_npu.gds``
-     - Copy of ``build/layout/final.gds``. The SRAM cells are empty
+     - Copy of the level's ``final.gds``. The SRAM cells are empty
    * - Constraints
      - ``func.sdc``, ``shift.sdc``
      - The block's functional and scan shift constraints, written back out
@@ -61,10 +74,11 @@ and ``max_clock_tree_path``). Time the top with propagated clocks. With
 ideal clocks the timer takes the insertion delay back out of each arc, and
 the clock-to-output times then come out 174 to 225 ps short at SS.
 
-The following figures are taken from the models at zero input slew with a
-4 fF load on the outputs and propagated clocks. Setup and hold are given at
-the block's clock pin. Setup is negative because the insertion delay is
-longer than the input paths.
+The following figures are taken from the frozen block's models of run 06
+(``make views``), at zero input slew with a 4 fF load on the outputs and
+propagated clocks. Setup and hold are given at the block's clock pin. Setup
+is negative because the insertion delay is longer than the input paths. The
+ECO's models give the same arcs to within 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -75,25 +89,25 @@ longer than the input paths.
      - TT
      - FF
    * - ``s_axis_tdata[0]`` setup to ``clk``
-     - -26.1
-     - -47.1
-     - -57.4
+     - -19.6
+     - -44.0
+     - -55.2
    * - ``s_axis_tdata[0]`` hold to ``clk``
-     - 120.0
-     - 108.4
-     - 107.7
+     - 115.9
+     - 105.6
+     - 105.9
    * - ``m_axis_tvalid`` from ``clk``, late
-     - 489.6
-     - 363.4
-     - 293.1
+     - 463.0
+     - 353.3
+     - 292.4
    * - ``m_axis_tvalid`` from ``clk``, early
-     - 391.9
-     - 291.8
-     - 234.3
+     - 393.6
+     - 291.7
+     - 236.4
    * - ``ring_out_valid`` from ``ring_clk``, late
-     - 538.5
-     - 379.0
-     - 292.8
+     - 531.4
+     - 374.1
+     - 288.9
 
 Note that the models carry the derates of ``constraints/func.sdc``. These are
 5% on every cell, and 10% on the SRAM arcs and checks. If your top applies
@@ -121,6 +135,10 @@ Checks
 
 ``make views`` stops on the first failure. It checks the following:
 
+* The ECO's abstract must equal the frozen block's in outline, pins and
+  obstructions (``scripts/compare_abstracts.py``). ``make
+  compare-abstracts-fails`` shows the comparison failing on an abstract with
+  the clock pin moved.
 * The abstract is read back with the technology LEF alone. Its size must match
   209.952 x 131.220 um to the nanometre, every port of the routed netlist
   must be a pin, and ``VDD`` and ``VSS`` must have shapes on M8 and M9.

@@ -137,3 +137,40 @@ connects to them on M9. The static IR drop inside the block is at most 3%
 of the supply on each rail with 4 mW counted in every SRAM macro, and the
 chip's own drop comes on top of that. Signals use M1 to M7, and M8 and M9 are
 left to the chip grid.
+
+Frozen block and ECO
+--------------------
+
+Two versions of the block are handed off. The frozen block is the layout of
+RTL freeze. The ECO adds the saturating accumulate of the late change to that
+layout and changes nothing else that the chip top sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Aspect
+     - Frozen block
+     - ECO
+   * - Function
+     - Partial sums wrap at 32 bits
+     - Partial sums saturate to the signed 32-bit range after each slice,
+       and the sum that is requantized is limited to -2^23 .. 2^23 - 1
+   * - Outputs for any input at the ports
+     - As the interface specifies
+     - The same, because no legal layer takes a sum past 2^21
+   * - Pins, pin order, outline, abstract
+     - Reference
+     - The same, checked by comparing the abstracts
+   * - Port budgets and clocks
+     - As above
+     - The same, and the clock tree is kept cell for cell
+   * - Timing inside the block
+     - Accumulate at SS: see run 05
+     - Accumulate at SS: see run 06
+
+You can take either version's views without changing the chip top. Compared
+table by table, the port arcs of the two versions' timing models differ by
+less than 1 ps (``make views``, run 06), because the ECO's routing moved a
+few wires beside the clock tree and the ports. The models' minimum period
+follows the accumulate, which is inside the block.

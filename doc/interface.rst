@@ -294,6 +294,25 @@ Because the products are at most 2^14 in magnitude and ``Cexp`` is at most
 2^20. A partial sum therefore never reaches the limits of its 32-bit store
 from any input at the ports.
 
+Saturation
+~~~~~~~~~~
+
+With the late change (the ECO of the signed-off block), ``P`` is built up
+slice by slice, ``S`` expanded channels at a time, and each slice's addition
+saturates to the signed 32-bit range:
+
+.. code-block:: text
+
+   P = sat32(P + sum over e in slice of D[y][x][e] * Wp[e][o])
+   q = requant(clamp(P, -2^23, 2^23 - 1), Ro[o])
+
+The second limit keeps the requantization input, ``P`` plus the 24-bit bias,
+within 25 bits. Note that the bias is added after that limit, so a sum past
+the range does not always give the INT8 limit when the bias has the other
+sign. Below 2^21 neither limit acts, so the frozen block and the ECO give the
+same outputs for every input at the ports. The frozen block wraps where the
+ECO saturates.
+
 Tables
 ------
 

@@ -37,8 +37,11 @@ if {$::env(VIEW_STEP) eq "model"} {
     puts "views: timing model written to $model"
 
     # Pins and obstructions are the same at every corner, so one session writes them.
+    # Each layer in use is blocked over the whole die, because the top crosses the block
+    # only on M8 and M9. The abstract then does not follow the cells and wires inside,
+    # and an ECO keeps the frozen block's abstract.
     if {[info exists ::env(VIEW_ABSTRACT)] && $::env(VIEW_ABSTRACT) ne ""} {
-        write_abstract_lef $::env(VIEW_ABSTRACT)
+        write_abstract_lef -bloat_occupied_layers $::env(VIEW_ABSTRACT)
         puts "views: abstract written to $::env(VIEW_ABSTRACT)"
     }
 }
