@@ -16,7 +16,7 @@ set core_utilization 0.54
 set core_aspect 1.6
 # The outline is held from RTL freeze on, where 54% at 1.6:1 gave this die.
 set frozen_outline {209.952 131.220}
-set aspect_range {1.5 1.7}
+set aspect_range {1.55 1.65}
 set band_density_limit 0.62
 set channel_density_target 0.40
 set slvt_share_limit 0.25
