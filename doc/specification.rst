@@ -304,9 +304,14 @@ RTL freeze
 
 The RTL is frozen at commit ``9a61c3d``, the one signed off in the first
 full pass. From there on an RTL change needs a reason from a report, a
-review or a failing test, and the change is made as an ECO on the signed-off
-database. The outline of that pass (209.952 x 131.220 um, 27,550 um²) is the
-block's outline from then on.
+review or a failing test, and a change of function is made as an ECO on the
+signed-off database. The outline of that pass (209.952 x 131.220 um, 27,550
+um²) is the block's outline from then on, and the flow holds it.
+
+One change followed the freeze. A review found two outputs that nothing read,
+``tile_abort`` of the stream input and ``cfg_valid`` of the ring, and both
+were removed. Synthesis had already removed their logic, so the netlist did
+not change.
 
 Late change
 -----------
