@@ -16,7 +16,9 @@ ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/
 # Its run presets a partial sum through plusargs that the generator prints,
 # which must stand exactly so in one of the copy's bench runs.
 define eco_saturate_case
-	plusargs=$$(python3 $(ECO_SRC)/model/gen_cases.py saturate | tee /dev/stderr | sed -n 's/^  plusargs //p'); \
+	python3 $(ECO_SRC)/model/gen_cases.py saturate > $(ECO_DIR)/saturate_case.log || exit 1; \
+	cat $(ECO_DIR)/saturate_case.log; \
+	plusargs=$$(sed -n 's/^  plusargs //p' $(ECO_DIR)/saturate_case.log); \
 	if [ -z "$$plusargs" ]; then echo "the saturation case was not generated"; exit 1; fi; \
 	grep -qF -- "+case=saturate $$plusargs\"" $(ECO_SRC)/design.json \
 	    || { echo "no bench run in $(ECO_SRC)/design.json has +case=saturate $$plusargs"; exit 1; }
