@@ -213,7 +213,7 @@ through the plan.
        fill out of both counts (a trial with two fillers taken out and one
        put in counted none), so the ECO takes the fill out and puts it back
        after routing. Repair sizes cells before it adds buffers
-     - ECO sign-off (goal on the instance count)
+     - ECO sign-off, run 06: 910 added, 0 moved
    * - E2
      - The 100 ps kept at freeze covers the select on the write path, but
        the range limit adds about 100 ps more in series on the path into
@@ -223,7 +223,8 @@ through the plan.
        sum beside the saturation, so it adds no gate in series. The frozen
        routed slack of both endpoint groups is printed by the ECO before
        it starts, and timing is repaired on the new cells only
-     - ECO sign-off (setup at SS), ECO run record
+     - ECO sign-off, run 06: +40.0 ps at the write pins and +45.5 ps at
+       ``sum_in`` at SS
    * - E3
      - A saturated sum limited to 2^23 - 1 before a bias of -2^23 gives a
        requantization input of -1, so the INT8 output is near 0 and not 127
@@ -242,7 +243,9 @@ through the plan.
        overflows, at both ends. The register file's simulation model
        compares the word written after the preset with the model's 32-bit
        value, so the limit itself is checked
-     - Top-level saturation run, mutants of the ECO configuration
+     - Top-level saturation run, which fails on a planted 0x7FFFFFFE
+       through the word check, and the mutants of the ECO configuration
+       (run 06)
    * - E5
      - A preset at a slice boundary can land before the last write of its
        row and be overwritten, and a hierarchical path to the memory does
@@ -251,21 +254,21 @@ through the plan.
      - The model takes the preset on an observed write (address and write
        count), inside the model, so RTL and netlist runs behave alike
      - Top-level saturation run on RTL and on both netlists (sign-off
-       ``gatesim``)
+       ``gatesim``, runs 06 and 07)
    * - E6
      - The checks left out the scan shift and reset simulations on the ECO
        netlist
      - moderate
      - Both run on the routed ECO netlist, beside the project's own
        equivalence job
-     - ECO own checks
+     - ``make eco-own-checks``, runs 06 and 07
    * - E7
      - The range limit placed beside ``sum_in`` takes 32 bits of each lane
        across to the band in place of 25
      - minor
      - The limit is part of ``npu_psum`` and is placed in the channel
        with the saturation
-     - ECO sign-off (routing)
+     - ECO sign-off (routing), run 06
    * - E8
      - 32 products of -128 by -128 give exactly 2^19, so the expansion sum
        is not below 2^19
