@@ -112,6 +112,6 @@ max = 27600
 
 [[goal]]
 figure = "die_aspect"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 1.55
 max = 1.65
