@@ -16,17 +16,19 @@ proc count_wiring_faults {} {
     check_wiring
 }
 
-# Open a trial that a failed route can be taken back to
-proc begin_route_trial {} {
-    begin_trial
+# Repair slew and load, constant ports included
+# The scan enable is held by case analysis, and the repair buffers it only when told to.
+proc repair_design_with_constant_ports {} {
+    repair_design -case_ports
 }
 
-# Take a failed route back, wires and all
-proc undo_route_trial {} {
-    end_trial -undo
+# Repair setup without moving cells
+proc repair_setup_in_place {args} {
+    repair_timing -setup -skip_cell_moves {*}$args
 }
 
-# Keep the route of the trial
-proc keep_route_trial {} {
-    end_trial -keep
+# Repair hold at the endpoints that miss it
+# Endpoints that meet hold get no padding, however little they have in hand.
+proc repair_missed_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
 }
