@@ -242,10 +242,12 @@ check-floorplan: $(LAYOUT_DIR)/5_scan_stitch.odb
 ci-flow: $(LAYOUT_DIR)/flow_checks.v $(EQUIV_DIR)/passed check-floorplan
 
 # Show the check failing on a known bad floorplan
-# The bad case has a macro turned FS, a macro without a halo, clk on the north edge and a
-# pin on M8. Each must be named, and the check must end with its count, not a crash.
+# The bad case has a macro turned FS, a macro without a halo, clk on the north edge, a
+# pin on M8 and a row on the die's south edge. Each must be named, and the check must
+# end with its count, not a crash.
 BAD_FLOORPLAN_FAILURES := 'FAIL  macro orientations' 'FAIL  every macro has a keep-out halo' \
-    'FAIL  every signal pin on its edge .*clk' 'FAIL  signals on M1 to M7' '^[0-9]+ failed$$'
+    'FAIL  every signal pin on its edge .*clk' 'FAIL  signals on M1 to M7' \
+    'FAIL  4 rows inside the core.*1 outside, the first at y 0.000' '^[0-9]+ failed$$'
 check-floorplan-fails:
 	mkdir -p $(LAYOUT_DIR)
 	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --settings flow/settings.tcl \

@@ -226,7 +226,7 @@ after the first global placement.
 Floorplan
 ---------
 
-The macros form one wall along the south edge of the core, flush with it,
+The macros form one wall along the south edge of the die, flush with it,
 in data-flow order from west to east: input buffer A (two stacked), input
 buffer B (two stacked), the expansion pair, the depthwise pair, the
 projection pair, the partial-sum stacks and the output buffer (two
@@ -254,18 +254,28 @@ band north of the wall then starts near 60%, and the floorplan check fails
 above 62%.
 
 With the first synthesis at ``S = 2`` the standard cells with scan
-flip-flops take 7,395 um², so the core is 209.952 x 131.220 um (27,550 um²,
-aspect 1.600), with die and core equal. The macro wall takes the south 84 um.
-Six pin channels of 7.1 um, and 8.5 um for the partial-sum pair, leave the
-band about 47 um high. The run records give the densities of each layout.
+flip-flops take 7,395 um², so the die is 209.952 x 131.220 um (27,550 um²,
+aspect 1.600). This outline has been held since RTL freeze. The macro wall
+takes the south 84 um. Six pin channels of 7.1 um, and 8.5 um for the
+partial-sum pair, leave the band about 47 um high.
+
+The core is the die less one row (0.27 um) at the north and south edges.
+The rails of a row on the die's edge, the wells of its cells and the vias
+onto those rails would otherwise reach up to 46 nm beyond the die, and a
+hard block must hand the chip top nothing outside its boundary. The macros
+still stand on the die's south edge, below the first row. Over this core
+the starting utilization is 53.9%, and the band starts at 62.0%. The run
+records give the densities of each layout.
 
 Power grid
 ~~~~~~~~~~
 
 M1 and M2 carry the standard-cell rails, M5 and M7 carry vertical straps and
 M6 horizontal straps, and the grid reaches M8 and M9, which carry the chip
-grid. The block's supply pins are its M9 straps. M5 straps cross every macro
-to join its M4 supply pins. Signals use M1 to M7 only.
+grid. The block's supply pins are its M9 straps, which end with the core's
+outer rails, 0.261 um inside the north and south edges. M5 straps run to the
+die's edges, so they cross every macro, down to its lowest M4 supply pin.
+Signals use M1 to M7 only.
 
 Timing budget
 -------------

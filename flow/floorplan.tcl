@@ -29,27 +29,31 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core
-# The die is the core: macros stand flush with its south edge and pins sit on it.
-# Before RTL freeze the starting utilization and aspect sized it; since then the
-# outline is held, and the starting utilization that it gives is reported.
+# The core is the die less one row at the north and south edges. Macros stand flush with
+# the die's south edge, below the first row, so they are placed in the database, since
+# the macro placer keeps to the core. Pins sit on the die's edges. Before RTL freeze the starting
+# utilization and aspect sized it; since then the outline is held, and the starting
+# utilization that it gives is reported.
 if {[info exists frozen_outline]} {
-    lassign $frozen_outline core_width core_height
+    lassign $frozen_outline die_width die_height
+    set core_height [expr {$die_height - 2 * $core_margin}]
 } else {
     set core_area [expr {$macro_area + $cell_area / $core_utilization}]
     set core_width [expr {sqrt($core_area * $core_aspect)}]
     set core_height [expr {$core_width / $core_aspect}]
     set core_height [expr {ceil($core_height / $row_height) * $row_height}]
     set width_step [expr {8 * $site_width}]
-    set core_width [expr {ceil($core_width / $width_step) * $width_step}]
+    set die_width [expr {ceil($core_width / $width_step) * $width_step}]
+    set die_height [expr {$core_height + 2 * $core_margin}]
 }
+set core_width $die_width
+set core_bottom $core_margin
 initialize_floorplan -site $site_name \
-    -die_area [list 0 0 $core_width $core_height] \
-    -core_area [list 0 0 $core_width $core_height]
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 $core_bottom $core_width [expr {$core_bottom + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-puts [format "core %.3f x %.3f um, aspect %.3f, macros %.1f um2, cells with scan %.1f um2" \
-    $core_width $core_height [expr {$core_width / $core_height}] $macro_area $cell_area]
-set starting_utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
-puts [format "starting utilization %.1f%% (target %.0f%%)" [expr {100 * $starting_utilization}] [expr {100 * $core_utilization}]]
+puts [format "die %.3f x %.3f um, aspect %.3f, core %.3f x %.3f um, macros %.1f um2, cells with scan %.1f um2" \
+    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $macro_area $cell_area]
 
 # Find the wall columns
 set wall_height 0.0
@@ -94,7 +98,9 @@ foreach column $columns next [lrange $columns 1 end] {
     set orientation [expr {$facing eq "east" ? "MY" : "R0"}]
     set y [expr {$hang eq "top" ? $wall_height - $stack_height : 0.0}]
     foreach member $members {
-        place_macro -macro_name $member -location [list $x $y] -orientation $orientation -exact
+        set macro [$block findInst $member]
+        $macro setOrient $orientation
+        $macro setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         set y [expr {$y + $height + $macro_stack_gap}]
     }
     set x [expr {$x + $width}]
@@ -124,9 +130,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Report the starting utilization
+# Only the part of each macro inside the core counts against the core.
+set core [$block getCoreArea]
+set macro_core_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set height [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+        set macro_core_area [expr {$macro_core_area + double([$box getDX]) * max($height, 0) / $dbu / $dbu}]
+    }
+}
+set starting_utilization [expr {$cell_area / ($core_width * $core_height - $macro_core_area)}]
+puts [format "starting utilization %.1f%% (target %.0f%%)" [expr {100 * $starting_utilization}] [expr {100 * $core_utilization}]]
+
 # Place pins along one stretch of an edge
 proc place_edge_pins {patterns edge from to} {
-    global core_width core_height pin_layer_horizontal pin_layer_vertical pin_pitch
+    global die_width die_height pin_layer_horizontal pin_layer_vertical pin_pitch
     set names {}
     foreach pattern $patterns {
         lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
@@ -139,10 +159,10 @@ proc place_edge_pins {patterns edge from to} {
     set position [expr {$from + $step / 2}]
     foreach name $names {
         switch $edge {
-            north { place_pin -pin_name $name -layer $pin_layer_vertical -location [list $position $core_height] -force_to_die_boundary }
+            north { place_pin -pin_name $name -layer $pin_layer_vertical -location [list $position $die_height] -force_to_die_boundary }
             south { place_pin -pin_name $name -layer $pin_layer_vertical -location [list $position 0] -force_to_die_boundary }
             west  { place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $position] -force_to_die_boundary }
-            east  { place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $core_width $position] -force_to_die_boundary }
+            east  { place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $die_width $position] -force_to_die_boundary }
         }
         set position [expr {$position + $step}]
     }
@@ -156,7 +176,7 @@ place_edge_pins $north_east_ports north [expr {$half_width + 2.0}] [expr {$core_
 # Place west and east pins
 # The camera bus and the ring cross at the height of the logic band.
 set band_low [expr {$wall_top + 2.0}]
-set band_high [expr {$core_height - 2.0}]
+set band_high [expr {$die_height - 2.0}]
 place_edge_pins $west_ports west $band_low $band_high
 place_edge_pins $east_ports east $band_low $band_high
 

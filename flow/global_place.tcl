@@ -35,18 +35,19 @@ foreach {key column} $columns {
 # at the macro inputs. The limits are lifted again after placement.
 set channel_blockages {}
 set previous_x [$core xMin]
+set core_bottom [$core yMin]
 foreach key [lsort -integer [dict keys $columns]] {
     lassign [dict get $columns $key] x0 y0 x1 y1
     if {$x0 > $previous_x} {
-        lappend channel_blockages [list $previous_x 0 $x0 $wall_top]
+        lappend channel_blockages [list $previous_x $core_bottom $x0 $wall_top]
     }
-    if {$y0 > 0} {
-        lappend channel_blockages [list $x0 0 $x1 $y0]
+    if {$y0 > $core_bottom} {
+        lappend channel_blockages [list $x0 $core_bottom $x1 $y0]
     }
     set previous_x $x1
 }
 if {[$core xMax] > $previous_x} {
-    lappend channel_blockages [list $previous_x 0 [$core xMax] $wall_top]
+    lappend channel_blockages [list $previous_x $core_bottom [$core xMax] $wall_top]
 }
 set density_percent [expr {round(100 * $channel_place_density / $place_density)}]
 set blockages {}

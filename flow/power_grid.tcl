@@ -14,9 +14,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width $rail_width -followpins
+
+# Add the straps
+# The settings give offsets from the die's edges, and the grid counts them from the
+# core's, which starts a row above the die's south edge. The M5 straps run on to the
+# die's edges, so that they still cross the lowest supply pins of the macros, which
+# stand below the first row.
+set block [ord::get_db_block]
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / [$block getDefUnits]}]
 foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
     lassign $strap width spacing pitch offset
-    add_pdn_stripe -grid core_grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
+        set offset [expr {$offset - $core_bottom}]
+    }
+    set extend [expr {$layer eq "M5" ? "-extend_to_boundary" : ""}]
+    add_pdn_stripe -grid core_grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$extend
 }
 
 # Connect the core grid

@@ -195,6 +195,16 @@ def main():
 
     # Densities
     taps = {name for name, item in design["components"].items() if classes.get(item["master"], "") == "CORE WELLTAP"}
+    # Core
+    # The core is the die less the settings' margin at the north and south edges.
+    margin = round(float(settings["core_margin"][0]) * dbu)
+    core_y0, core_y1 = die_y0 + margin, die_y1 - margin
+    row_height = round(float(settings["row_height"][0]) * dbu)
+    outside = [(x, y) for x, y, count, step in design["rows"] if y < core_y0 or y + row_height > core_y1]
+    check(bool(design["rows"]) and not outside,
+          f"{len(design['rows'])} rows inside the core, {core_y0 / dbu:.3f} to {core_y1 / dbu:.3f} um"
+          + (f" ({len(outside)} outside, the first at y {outside[0][1] / dbu:.3f} um)" if outside else ""))
+
     band_rows = channel_rows = 0.0
     for x, y, count, step in design["rows"]:
         area = count * step * float(settings["row_height"][0]) * dbu
@@ -212,7 +222,8 @@ def main():
         w, h = sizes[item["master"]]
         area = w * h * dbu * dbu
         if name in macros:
-            macro_area += area
+            inside = min(item["at"][1] + h * dbu, core_y1) - max(item["at"][1], core_y0)
+            macro_area += w * dbu * max(inside, 0)
             continue
         if name in taps or item["at"] is None or FILL_PATTERN.match(item["master"]):
             continue
@@ -225,7 +236,7 @@ def main():
                 band_planned += sizes[master][0] * sizes[master][1] * dbu * dbu
         else:
             channel_cells += area
-    core_free = (die_x1 - die_x0) * (die_y1 - die_y0) - macro_area
+    core_free = (die_x1 - die_x0) * (core_y1 - core_y0) - macro_area
     placed_utilization = (band_cells + channel_cells) / core_free
     target = float(settings["core_utilization"][0])
     # Starting utilization: the synthesized cells, flops at the size of their scan twins,

@@ -7,6 +7,7 @@ DIEAREA ( 0 0 ) ( 150000 150000 ) ;
 ROW ROW_0 asap7sc7p5t 0 90000 N DO 2000 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 0 90270 FS DO 2000 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 20000 10000 N DO 100 BY 1 STEP 54 0 ;
+ROW ROW_3 asap7sc7p5t 0 0 N DO 2000 BY 1 STEP 54 0 ;
 COMPONENTS 4 ;
     - u_ibuf\/u_ram_a0\/u_macro fakeram_256x64 + FIXED ( 0 0 ) FS ;
     - u_obuf\/u_ram0\/u_macro fakeram_256x64 + FIXED ( 100000 0 ) N + HALO 432 270 432 270 ;
