@@ -88,7 +88,7 @@ $(STAMP_DIR)/4_global_place.sum: $(LAYOUT_DIR)/3_scan_swap.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/3_scan_swap.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/global_place.tcl)
 
 $(STAMP_DIR)/5_scan_stitch.sum: $(LAYOUT_DIR)/4_global_place.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/4_global_place.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/scan_stitch.tcl)
+	$(call content_stamp,$(LAYOUT_DIR)/4_global_place.odb $(FUNC_SDC) $(LAYOUT_SETUP) tools/layout_hooks.tcl flow/scan_stitch.tcl)
 
 $(STAMP_DIR)/6_detail_place.sum: $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/5_scan_stitch.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/detail_place.tcl)

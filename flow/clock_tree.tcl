@@ -54,35 +54,7 @@ foreach clock [all_clocks] {
 }
 
 # Buffer the ports
-# Sign-off wants a buffer or inverter between every port and its logic. An input gets
-# one in front of all its loads, an output one in front of the port alone, so that the
-# other loads of its driver keep their timing.
-set clock_ports [concat {*}[lmap clock [all_clocks] {lmap source [get_property $clock sources] {get_full_name $source}}]]
-set buffered_ports {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getName] in $clock_ports || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
-        continue
-    }
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {($input ? [$iterm isInputSignal] : [$iterm isOutputSignal]) &&
-            ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-            set bare 1
-        }
-    }
-    if {!$bare} {
-        continue
-    }
-    set name [string map {[ _ ] _} [$bterm getName]]_port
-    if {$input} {
-        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name $name -net_name $name
-    } else {
-        insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] -buffer_name $name -net_name $name
-    }
-    lappend buffered_ports [$bterm getName]
-}
+set buffered_ports [buffer_bare_ports]
 puts "buffered [llength $buffered_ports] ports: $buffered_ports"
 estimate_parasitics -placement
 
@@ -333,6 +305,11 @@ unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
 report_macro_hold_buffers "clock tree"
+
+# Buffer the ports again
+# The setup repair takes out buffers that it finds of no use, port buffers among them.
+set buffered_ports [buffer_bare_ports]
+puts "buffered [llength $buffered_ports] ports again: $buffered_ports"
 
 # Legalize
 detailed_placement

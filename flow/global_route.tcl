@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_reports.tcl]
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
 read_stage 7_clock_tree
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -34,6 +35,18 @@ set scan_enable [get_ports $scan_enable_port]
 unset_case_analysis $scan_enable
 repair_design
 set_case_analysis 0 $scan_enable
+set buffered_ports [buffer_bare_ports]
+puts "buffered [llength $buffered_ports] ports again: $buffered_ports"
+detailed_placement
+
+# Mend hold where the later moves broke it
+# The slew repair and the legalizer move and size cells after the hold repair, and can
+# take back part of its padding, most at port registers whose clock arrives late. Only
+# the endpoints that miss hold are padded again, since padding them all to the margin
+# costs setup.
+unset_dont_use $hold_delay_cells
+repair_missed_hold $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/8_congestion_repaired.rpt
 unset_clock_uncertainty -setup $accumulate_clock_pins

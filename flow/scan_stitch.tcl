@@ -1,6 +1,7 @@
 # Scan stitch
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
 read_stage 4_global_place
 read_sdc $::env(FUNC_SDC)
 set_wire_values
@@ -165,7 +166,7 @@ close $report
 # carry no slew limit of their own, so the repair gets the library's 320 ps there.
 estimate_parasitics -placement
 set_max_transition 320 [all_outputs]
-repair_design -case_ports
+repair_design_with_constant_ports
 global_connect
 
 # Report timing

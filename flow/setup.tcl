@@ -52,3 +52,40 @@ proc set_wire_values {} {
     }
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# Buffer every port that meets logic bare
+# Sign-off wants a buffer or inverter between every port and its logic; a hold delay
+# cell serves as one. An input gets one in front of all its loads, an output one in
+# front of the port alone, so that the other loads of its driver keep their timing.
+# Returns the ports that got one.
+proc buffer_bare_ports {} {
+    global port_buffer
+    set block [ord::get_db_block]
+    set clock_ports [concat {*}[lmap clock [all_clocks] {lmap source [get_property $clock sources] {get_full_name $source}}]]
+    set buffered_ports {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getName] in $clock_ports || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+            continue
+        }
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {($input ? [$iterm isInputSignal] : [$iterm isOutputSignal]) &&
+                ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} {
+            continue
+        }
+        set name [string map {[ _ ] _} [$bterm getName]]_port
+        if {$input} {
+            insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name $name -net_name $name
+        } else {
+            insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] -buffer_name $name -net_name $name
+        }
+        lappend buffered_ports [$bterm getName]
+    }
+    return $buffered_ports
+}
