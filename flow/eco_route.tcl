@@ -22,11 +22,11 @@ proc marker_count {report} {
 }
 
 # Route the nets in detail
-# Where new wires meet frozen ones at the partial-sum pin edges, the router's random
-# choices decide whether it closes: with one order of choices two new nets share an M4
-# track out of a pin and one drops its via onto the pin, beside the macro's straps. A
-# route that leaves markers is taken back, wires and all, and the router runs again with
-# the next seed, in a fixed order, so the stage repeats exactly.
+# The new cells stay clear of the partial-sum pin edges, where the new nets leave their
+# pins along M4, and the first route closes. The router's random choices still decide
+# it there: other seeds on the same placement drop vias onto the pins, beside the
+# macro's straps. A route that leaves markers is taken back, wires and all, and the
+# router runs again with the next seed, in a fixed order, so the stage repeats exactly.
 lassign [split $signal_layers -] bottom_layer top_layer
 set closed 0
 foreach seed {0 1 2 3} {
