@@ -1,6 +1,7 @@
 # Hand-off views
 
-VIEWS_DIR ?= $(BUILD)/views/frozen
+VIEWS_ROOT ?= $(BUILD)/views
+VIEWS_DIR ?= $(VIEWS_ROOT)/frozen
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 VIEW_THREADS ?= 4
 VIEW_STAGE := $(LAYOUT_DIR)/final.odb
@@ -8,26 +9,34 @@ VIEW_SPEF := $(LAYOUT_DIR)/final.spef
 VIEW_NETLIST := $(LAYOUT_DIR)/final.v
 VIEW_GDS := $(LAYOUT_DIR)/final.gds
 VIEW_INPUTS := $(VIEW_STAGE) $(VIEW_SPEF) $(VIEW_NETLIST) $(VIEW_GDS) $(FUNC_SDC) $(SHIFT_SDC)
-VIEW_SDC := $(VIEWS_DIR)/model_func.sdc
 ABSTRACT_LEF := $(VIEWS_DIR)/$(DESIGN_TOP).lef
 BLOCK_SIZE := 209.952 131.220
+KLAYOUT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
 
 include tools/views.mk
 
-.PHONY: views level-views compare-abstracts compare-abstracts-fails
+.PHONY: views level-views compare-abstracts compare-abstracts-fails views-inside-fails
 
 # Fail on a missing view
 define need_view
 	@test -s $(1) || { echo "FAIL  views: $(1) was not written"; tail -n 20 $(2); exit 1; }
 endef
 
-# Write one corner's timing model
+# Write one mode's constraints for the timing models
+# The driving cells are dropped, as the models must not count a driver into their arcs.
+define model_constraints
+	@echo "views: $(1) constraints without driving cells for the timing models"
+	grep -v -E '^\s*set_driving_cell' $(2) > $(VIEWS_DIR)/model_$(1).sdc
+	@! grep -q set_driving_cell $(VIEWS_DIR)/model_$(1).sdc || { echo "FAIL  views: a driving cell is left in model_$(1).sdc"; exit 1; }
+endef
+
+# Write one mode's timing model at one corner
 define view_model
-	@echo "views: timing model at $(1)"
-	@VIEWS_DIR=$(VIEWS_DIR) VIEW_STAGE=$(VIEW_STAGE) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_SDC) \
-	VIEW_STEP=model VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_ABSTRACT=$(3) \
-	$(call run_views,model_$(1))
-	$(call need_view,$(VIEWS_DIR)/$(DESIGN_TOP)_$(1).lib,$(VIEWS_DIR)/model_$(1).log)
+	@echo "views: $(1) timing model at $(2)"
+	@VIEWS_DIR=$(VIEWS_DIR) VIEW_STAGE=$(VIEW_STAGE) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEWS_DIR)/model_$(1).sdc \
+	VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(3)" VIEW_ABSTRACT=$(4) \
+	$(call run_views,model_$(1)_$(2))
+	$(call need_view,$(VIEWS_DIR)/$(DESIGN_TOP)_$(1)_$(2).lib,$(VIEWS_DIR)/model_$(1)_$(2).log)
 endef
 
 # Write one mode's constraints
@@ -51,8 +60,8 @@ endef
 # Views of the frozen block and of the ECO
 # Each level's views are written by a make of their own, from that level's layout.
 views:
-	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(BUILD)/views/frozen
-	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(BUILD)/views/eco LAYOUT_DIR=$(ECO_LAYOUT_DIR)
+	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(VIEWS_ROOT)/frozen
+	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(VIEWS_ROOT)/eco LAYOUT_DIR=$(ECO_LAYOUT_DIR)
 	$(MAKE) --no-print-directory compare-abstracts
 
 # The layout is not rebuilt here. Its files must be in place from make gds routed-netlist,
@@ -65,14 +74,16 @@ level-views:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR) $(VIEW_CHECK_DIR)
 
-	@echo "views: functional constraints without driving cells for the timing models"
-	grep -v -E '^\s*set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
-	@! grep -q set_driving_cell $(VIEW_SDC) || { echo "FAIL  views: a driving cell is left in $(VIEW_SDC)"; exit 1; }
+	$(call model_constraints,func,$(FUNC_SDC))
+	$(call model_constraints,shift,$(SHIFT_SDC))
 
-	$(call view_model,SS,$(SLOW_LIBS),$(ABSTRACT_LEF))
-	$(call need_view,$(ABSTRACT_LEF),$(VIEWS_DIR)/model_SS.log)
-	$(call view_model,TT,$(TYPICAL_LIBS),)
-	$(call view_model,FF,$(FAST_LIBS),)
+	$(call view_model,func,SS,$(SLOW_LIBS),$(ABSTRACT_LEF))
+	$(call need_view,$(ABSTRACT_LEF),$(VIEWS_DIR)/model_func_SS.log)
+	$(call view_model,func,TT,$(TYPICAL_LIBS),)
+	$(call view_model,func,FF,$(FAST_LIBS),)
+	$(call view_model,shift,SS,$(SLOW_LIBS),)
+	$(call view_model,shift,TT,$(TYPICAL_LIBS),)
+	$(call view_model,shift,FF,$(FAST_LIBS),)
 
 	$(call view_constraints,$(FUNC_SDC))
 	$(call view_constraints,$(SHIFT_SDC))
@@ -84,21 +95,31 @@ level-views:
 
 	@echo "views: checking the abstract"
 	$(call check_view,abstract)
-	@echo "views: checking the timing models"
-	$(call check_view,model,CHECK_CORNER=SS,_SS)
-	$(call check_view,model,CHECK_CORNER=TT,_TT)
-	$(call check_view,model,CHECK_CORNER=FF,_FF)
-	$(call check_view,compare)
+	@echo "views: checking the functional timing models"
+	$(call check_view,model,CHECK_MODE=func CHECK_CORNER=SS,_func_SS)
+	$(call check_view,model,CHECK_MODE=func CHECK_CORNER=TT,_func_TT)
+	$(call check_view,model,CHECK_MODE=func CHECK_CORNER=FF,_func_FF)
+	$(call check_view,compare,CHECK_MODE=func,_func)
+	@echo "views: checking the scan shift timing models"
+	$(call check_view,model,CHECK_MODE=shift CHECK_CORNER=SS,_shift_SS)
+	$(call check_view,model,CHECK_MODE=shift CHECK_CORNER=TT,_shift_TT)
+	$(call check_view,model,CHECK_MODE=shift CHECK_CORNER=FF,_shift_FF)
+	$(call check_view,compare,CHECK_MODE=shift,_shift)
 	@echo "views: checking the constraints"
 	$(call check_view,constraints,CHECK_SDC=$(VIEWS_DIR)/func.sdc,_func)
 	$(call check_view,constraints,CHECK_SDC=$(VIEWS_DIR)/shift.sdc,_shift)
+	@echo "views: checking that the layout and the abstract stay inside the die"
+	$(PYTHON_EXE) scripts/check_inside_die.py --size $(BLOCK_SIZE) --top $(DESIGN_TOP) \
+	    --gds $(VIEWS_DIR)/$(DESIGN_TOP).gds --lef $(ABSTRACT_LEF) --layer-names $(KLAYOUT_LAYERS) \
+	    > $(VIEW_CHECK_DIR)/inside_die.rpt; \
+	status=$$?; grep -v '^pass' $(VIEW_CHECK_DIR)/inside_die.rpt; test $$status -eq 0
 
 	@ls -l $(VIEWS_DIR) | grep -v '\.log$$'
 	@echo "views: written to $(VIEWS_DIR) and checked"
 
 # Compare the ECO's abstract with the frozen block's
 # The outline, the pins and the obstructions must be the same.
-ABSTRACTS := $(BUILD)/views/frozen/$(DESIGN_TOP).lef $(BUILD)/views/eco/$(DESIGN_TOP).lef
+ABSTRACTS := $(VIEWS_ROOT)/frozen/$(DESIGN_TOP).lef $(VIEWS_ROOT)/eco/$(DESIGN_TOP).lef
 
 compare-abstracts:
 	python3 scripts/compare_abstracts.py $(ABSTRACTS)
@@ -108,8 +129,33 @@ compare-abstracts-fails:
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	    text, count = re.subn(r"(PIN clk\b.*?RECT\s+)([0-9.]+)", lambda match: match.group(1) + "%.3f" % (float(match.group(2)) + 0.144), text, count=1, flags=re.S); \
 	    assert count == 1, "no pin clk in the abstract"; open(sys.argv[2], "w").write(text)' \
-	    $(word 2,$(ABSTRACTS)) $(BUILD)/views/moved_pin.lef
-	python3 scripts/compare_abstracts.py $(word 1,$(ABSTRACTS)) $(BUILD)/views/moved_pin.lef > $(BUILD)/views/moved_pin.rpt; \
-	status=$$?; cat $(BUILD)/views/moved_pin.rpt; test $$status -eq 1
-	grep -q '^FAIL  pin clk' $(BUILD)/views/moved_pin.rpt
+	    $(word 2,$(ABSTRACTS)) $(VIEWS_ROOT)/moved_pin.lef
+	python3 scripts/compare_abstracts.py $(word 1,$(ABSTRACTS)) $(VIEWS_ROOT)/moved_pin.lef > $(VIEWS_ROOT)/moved_pin.rpt; \
+	status=$$?; cat $(VIEWS_ROOT)/moved_pin.rpt; test $$status -eq 1
+	grep -q '^FAIL  pin clk' $(VIEWS_ROOT)/moved_pin.rpt
 	@echo "the abstract comparison rejects an abstract with the clock pin moved"
+
+# Show the die check failing on views with one shape moved out
+# The northernmost M7 shape in the layout's top cell is moved to 1 um north of the die,
+# and the clock pin of the abstract to 1 um south of it.
+MOVED_GDS := $(VIEWS_ROOT)/moved_out.gds
+MOVED_LEF := $(VIEWS_ROOT)/moved_out.lef
+
+views-inside-fails:
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+	    shapes = list(top.shapes(layout.layer(70, 0)).each()); assert shapes, "no M7 shape in the top cell"; \
+	    shape = max(shapes, key=lambda shape: shape.bbox().top); \
+	    shape.transform(db.Trans(0, round((float(sys.argv[3]) + 1.0) / layout.dbu) - shape.bbox().bottom)); \
+	    print("moved M7 shape to", shape.dbbox()); layout.write(sys.argv[2])' \
+	    $(VIEWS_ROOT)/frozen/$(DESIGN_TOP).gds $(MOVED_GDS) $(word 2,$(BLOCK_SIZE))
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    move = lambda match: "%s%s %.3f %s %.3f" % (match.group(1), match.group(2), float(match.group(3)) - float(match.group(5)) - 1.0, match.group(4), -1.0); \
+	    text, count = re.subn(r"(PIN clk\b.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)", move, text, count=1, flags=re.S); \
+	    assert count == 1, "no pin clk in the abstract"; open(sys.argv[2], "w").write(text)' \
+	    $(VIEWS_ROOT)/frozen/$(DESIGN_TOP).lef $(MOVED_LEF)
+	$(PYTHON_EXE) scripts/check_inside_die.py --size $(BLOCK_SIZE) --top $(DESIGN_TOP) \
+	    --gds $(MOVED_GDS) --lef $(MOVED_LEF) --layer-names $(KLAYOUT_LAYERS) > $(VIEWS_ROOT)/moved_out.rpt; \
+	status=$$?; grep -v '^pass' $(VIEWS_ROOT)/moved_out.rpt; test $$status -eq 1
+	grep -q '^FAIL  M7 drawing (70/0): 1 of ' $(VIEWS_ROOT)/moved_out.rpt
+	grep -q -E '^FAIL  M[0-9] \(.*pins\).*reaching 1[0-9]{3} nm south' $(VIEWS_ROOT)/moved_out.rpt
+	@echo "the die check rejects a layout and an abstract with one shape moved out"

@@ -34,11 +34,15 @@ Views
        pin, the ``VDD`` and ``VSS`` pins with their M8 and M9 straps, and
        obstructions that block every layer in use below M8 over the whole
        die, so that it does not follow the cells and wires inside
-   * - Timing models
-     - ``pisolite_npu_SS.lib``, ``pisolite_npu_TT.lib``,
-       ``pisolite_npu_FF.lib``
-     - ``write_timing_model`` in functional mode, with the extracted parasitics
-       of the final layout. Each corner has a session of its own
+   * - Functional timing models
+     - ``pisolite_npu_func_SS.lib``, ``pisolite_npu_func_TT.lib``,
+       ``pisolite_npu_func_FF.lib``
+     - ``write_timing_model`` from ``model_func.sdc``, with the extracted
+       parasitics of the final layout. Each corner has a session of its own
+   * - Scan shift timing models
+     - ``pisolite_npu_shift_SS.lib``, ``pisolite_npu_shift_TT.lib``,
+       ``pisolite_npu_shift_FF.lib``
+     - ``write_timing_model`` from ``model_shift.sdc``, in the same way
    * - Routed netlist
      - ``pisolite_npu.v``
      - Copy of the level's ``final.v``, without fill, decap or tap cells
@@ -55,12 +59,31 @@ Views
      - The block's functional and scan shift constraints, written back out
        from a session with the slow and fast corners loaded
    * - Model constraints
-     - ``model_func.sdc``
-     - ``constraints/func.sdc`` without its ``set_driving_cell`` line, which
-       the timing models are written from
+     - ``model_func.sdc``, ``model_shift.sdc``
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` without their
+       ``set_driving_cell`` lines, which the timing models are written from
 
 Timing models
 -------------
+
+Each mode of the block has its own set of models, named by mode and corner.
+Load the set that matches the mode you time at the chip top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Mode
+     - ``scan_en``
+     - Models and constraints
+   * - Functional
+     - Held low
+     - ``pisolite_npu_func_SS.lib``, ``_TT``, ``_FF`` (library
+       ``pisolite_npu_func_SS`` and so on), with ``func.sdc``
+   * - Scan shift
+     - Held high
+     - ``pisolite_npu_shift_SS.lib``, ``_TT``, ``_FF`` (library
+       ``pisolite_npu_shift_SS`` and so on), with ``shift.sdc``
 
 Each model is written in a session that holds exactly one corner, with
 ``define_corners`` naming only that corner. When several corners are loaded,
@@ -69,6 +92,13 @@ hold failures at the chip top. The models are written without driving cells
 because a driver on ``clk`` adds its own delay to every arc. The chip top brings
 its own drivers.
 
+The two sets agree to within 1 ps. The scan flops of the cell library check
+setup and hold on their data and scan inputs whatever the scan enable is, so
+the case analysis on ``scan_en`` removes no arc in either mode. Both sets
+therefore hold arcs for every data port, and ``shift.sdc`` budgets every such
+port too. The ``minimum_period`` on ``clk`` follows the functional paths in
+both sets, and it is far below the 10 ns shift period.
+
 The models contain the block's clock insertion delay (``min_clock_tree_path``
 and ``max_clock_tree_path``). Time the top with propagated clocks. With
 ideal clocks the timer takes the insertion delay back out of each arc, and
@@ -76,9 +106,10 @@ the clock-to-output times then come out 174 to 225 ps short at SS.
 
 The following figures are taken from the frozen block's models of run 06
 (``make views``), at zero input slew with a 4 fF load on the outputs and
-propagated clocks. Setup and hold are given at the block's clock pin. Setup
-is negative because the insertion delay is longer than the input paths. The
-ECO's models give the same arcs to within 1 ps.
+propagated clocks. The scan rows come from the shift models of the same
+layout. Setup and hold are given at the block's clock pin. Setup is negative
+because the insertion delay is longer than the input paths. The ECO's models
+give the same arcs to within 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -108,9 +139,33 @@ ECO's models give the same arcs to within 1 ps.
      - 531.4
      - 374.1
      - 288.9
+   * - ``scan_in[0]`` setup to ``clk``
+     - -8.3
+     - -32.5
+     - -47.9
+   * - ``scan_in[0]`` hold to ``clk``
+     - 96.8
+     - 94.5
+     - 96.9
+   * - ``scan_in[15]`` setup to ``ring_clk``
+     - -12.5
+     - -13.2
+     - -15.3
+   * - ``scan_in[15]`` hold to ``ring_clk``
+     - 74.4
+     - 57.7
+     - 53.7
+   * - ``scan_out[0]`` from ``clk``, late
+     - 384.2
+     - 285.4
+     - 232.1
+   * - ``scan_out[15]`` from ``ring_clk``, late
+     - 388.4
+     - 283.4
+     - 227.0
 
-Note that the models carry the derates of ``constraints/func.sdc``. These are
-5% on every cell, and 10% on the SRAM arcs and checks. If your top applies
+Note that the models carry the derates of the constraints. In both modes these
+are 5% on every cell, and 10% on the SRAM arcs and checks. If your top applies
 its own derates to the block's cell, they are counted twice.
 
 Constraints
@@ -126,9 +181,8 @@ When you time the chip flat, the port delays, driving cells and loads of these
 files no longer apply. Keep the clocks and their uncertainty, the case
 analysis on ``scan_en``, the derates, the bound of one core period on
 ``rst_n`` and ``ring_rst_n``, and the crossing exceptions between ``clk`` and
-``ring_clk``. Use ``func.sdc`` for functional mode. Use ``shift.sdc`` for
-scan shift, which has no timing model, so shift must be timed flat or from
-these constraints.
+``ring_clk``. Use ``func.sdc`` for functional mode and ``shift.sdc`` for
+scan shift.
 
 Checks
 ------
@@ -142,14 +196,29 @@ Checks
 * The abstract is read back with the technology LEF alone. Its size must match
   209.952 x 131.220 um to the nanometre, every port of the routed netlist
   must be a pin, and ``VDD`` and ``VSS`` must have shapes on M8 and M9.
-* Each model is read in a timing session of its own. Every port must be a pin
-  of the cell. Every input on ``clk`` or ``ring_clk`` must have setup and hold
-  arcs, every output must have a clock-to-output arc, and ``rst_n`` and
-  ``ring_rst_n`` must have a setup arc. The clocks and ``scan_en`` have no
-  arcs.
-* The clock-to-output times must fall from SS through TT to FF.
+* Each model of both modes is read in a timing session of its own. Every
+  port must be a pin of the cell. Every input on ``clk`` or ``ring_clk`` must
+  have setup and hold arcs, every output must have a clock-to-output arc, and
+  ``rst_n`` and ``ring_rst_n`` must have a setup arc. ``scan_in[15]`` and
+  ``scan_out[15]`` are on ``ring_clk``, the other scan ports on ``clk``. The
+  clocks and ``scan_en`` have no arcs.
+* The clock-to-output times must fall from SS through TT to FF, for the
+  functional ports in the functional models and for ``scan_out[0]`` and
+  ``scan_out[15]`` in the shift models.
 * Both constraint files must read on the routed netlist at FF, and only the
   resets may be left without an input delay.
+* Every shape of ``pisolite_npu.gds``, on every layer with the hierarchy
+  flattened, and every pin and obstruction shape of the abstract must lie
+  inside the die, whose lower left corner is at 0 0. A shape on the edge
+  counts as inside. The check (``scripts/check_inside_die.py``) lists each layer
+  with the number of shapes outside and how far they reach, in
+  ``check/inside_die.rpt``. ``make views-inside-fails`` shows it failing on
+  copies of the frozen views with one M7 shape moved north of the die and
+  the ``clk`` pin moved south of it.
+
+A check that cannot run counts as failed. A missing model, a model without
+arcs, an unreadable report line or a layout without its top cell each stop
+``make views``.
 
 Known limits
 ------------
@@ -163,5 +232,3 @@ Known limits
 * ``write_timing_model`` leaves out path exceptions that use ``-to`` or
   ``-through``, so the crossing exceptions between ``clk`` and ``ring_clk`` are
   not in the models. The models can be tighter than the block.
-* The M9 straps of ``VDD`` and ``VSS`` extend 9 nm beyond the top and bottom
-  edges of the block, as in the routed layout.

@@ -97,13 +97,18 @@ if {$step eq "abstract"} {
 
 # Timing model
 if {$step eq "model"} {
+    set mode $::env(CHECK_MODE)
     set corner $::env(CHECK_CORNER)
-    set model $views_dir/${design_top}_$corner.lib
+    set model $views_dir/${design_top}_${mode}_$corner.lib
     puts "views check: reading [file tail $model] in a timing session"
     read_lef $::env(TECH_LEF)
     read_lef $::env(VIEW_ABSTRACT)
-    read_liberty $model
-    set library ${design_top}_$corner
+    set failed [catch {read_liberty $model} message]
+    judge [expr {!$failed}] "[file tail $model] reads[expr {$failed ? " ([string range $message 0 200])" : {}}]"
+    if {$failed} {
+        exit 1
+    }
+    set library ${design_top}_${mode}_$corner
     set cell [get_lib_cells -quiet $library/$design_top]
     judge [expr {[llength $cell] == 1}] "library $library holds the cell $design_top"
     if {[llength $cell] != 1} {
@@ -130,7 +135,9 @@ if {$step eq "model"} {
     # Judge each port
     # The ring ports and the ring scan chain are timed on ring_clk and the rest on clk.
     # The resets have a setup bound alone, because their hold is false. The clocks and
-    # the scan enable, held low in this mode, are not clocked.
+    # the scan enable, held by case analysis, are not clocked. Both modes expect the same
+    # arcs, because shift.sdc keeps every functional port budget and the reset bound, and
+    # the scan ports are budgeted in both.
     set unclocked {clk ring_clk scan_en}
     set setup_only {rst_n ring_rst_n}
     set missing_ports {}
@@ -164,7 +171,7 @@ if {$step eq "model"} {
     # Instantiate the block in a shell
     # The shell takes the abstract and the model, as the chip top will. The period cancels
     # out of each figure, so any value serves. The outputs carry 4 fF.
-    set shell_file $check_dir/shell_$corner.v
+    set shell_file $check_dir/shell_${mode}_$corner.v
     set shell [open $shell_file w]
     puts $shell "module view_shell ([join [lmap declaration $declarations {lindex $declaration 3}] {, }]);"
     foreach declaration $declarations {
@@ -187,18 +194,23 @@ if {$step eq "model"} {
     # Report the arcs
     # With zero port delays, setup is the period less the setup slack, hold is the
     # negated hold slack, and the clock-to-output times are read off the output slacks.
+    # Shift mode is reported on the first core chain and the ring chain.
+    set reported_inputs(func) {{s_axis_tdata[0]} clk {cam_in_data[0]} clk {ring_in_valid} ring_clk}
+    set reported_outputs(func) {m_axis_tvalid clk {cam_out_data[0]} clk ring_out_valid ring_clk}
+    set reported_inputs(shift) {{scan_in[0]} clk {scan_in[15]} ring_clk}
+    set reported_outputs(shift) {{scan_out[0]} clk {scan_out[15]} ring_clk}
     set figures {}
-    foreach {port clock} {{s_axis_tdata[0]} clk {cam_in_data[0]} clk {ring_in_valid} ring_clk} {
+    foreach {port clock} $reported_inputs($mode) {
         set_input_delay 0 -clock $clock [get_ports $port]
         dict set figures "$port setup" [expr {$period - [get_property [get_ports $port] slack_max]}]
         dict set figures "$port hold" [expr {-[get_property [get_ports $port] slack_min]}]
     }
-    foreach {port clock} {m_axis_tvalid clk {cam_out_data[0]} clk ring_out_valid ring_clk} {
+    foreach {port clock} $reported_outputs($mode) {
         set_output_delay 0 -clock $clock [get_ports $port]
         dict set figures "$port clock_to_output_late" [expr {$period - [get_property [get_ports $port] slack_max]}]
         dict set figures "$port clock_to_output_early" [get_property [get_ports $port] slack_min]
     }
-    set report [open $check_dir/arcs_$corner.rpt w]
+    set report [open $check_dir/arcs_${mode}_$corner.rpt w]
     dict for {figure value} $figures {
         set valid [string is double -strict $value]
         judge $valid [format "%s %-36s %s ps" $corner $figure [expr {$valid ? [format %.1f $value] : $value}]]
@@ -210,20 +222,28 @@ if {$step eq "model"} {
 # Compare the corners
 # Every clock-to-output time must fall from SS through TT to FF.
 if {$step eq "compare"} {
+    set mode $::env(CHECK_MODE)
     set values {}
     foreach corner {SS TT FF} {
-        set report_file $check_dir/arcs_$corner.rpt
+        set report_file $check_dir/arcs_${mode}_$corner.rpt
         if {![file exists $report_file]} {
-            judge 0 "arc report of $corner exists"
+            judge 0 "arc report of $mode mode at $corner exists"
             continue
         }
         set report [open $report_file]
         foreach line [split [string trim [read $report]] \n] {
+            set readable [expr {[llength $line] == 2 && [string is double -strict [lindex $line 1]]}]
+            if {!$readable} {
+                judge 0 "[file tail $report_file] line reads: $line"
+                continue
+            }
             lassign $line figure value
             dict set values $figure $corner $value
         }
         close $report
     }
+    set compared [llength [lmap figure [dict keys $values] {expr {[string match *clock_to_output* $figure] ? $figure : [continue]}}]]
+    judge [expr {$compared > 0}] "$compared clock-to-output figures of $mode mode to compare"
     dict for {figure corners} $values {
         if {![string match *clock_to_output* $figure]} {
             continue

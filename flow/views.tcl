@@ -17,8 +17,9 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 # The session holds one corner alone. With a second one loaded, the written model takes
 # the slow clock-to-output at every corner, which hides hold at the chip top.
 if {$::env(VIEW_STEP) eq "model"} {
+    set mode $::env(VIEW_MODE)
     set corner $::env(VIEW_CORNER)
-    puts "views: reading [file tail $stage] and [file tail $spef] at $corner"
+    puts "views: reading [file tail $stage] and [file tail $spef] at $corner for $mode mode"
     define_corners $corner
     foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIBS)] {
         read_liberty -corner $corner $lib
@@ -32,8 +33,8 @@ if {$::env(VIEW_STEP) eq "model"} {
     read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
 
-    set model $views_dir/${design_top}_$corner.lib
-    write_timing_model -corner $corner -library_name ${design_top}_$corner -cell_name $design_top $model
+    set model $views_dir/${design_top}_${mode}_$corner.lib
+    write_timing_model -corner $corner -library_name ${design_top}_${mode}_$corner -cell_name $design_top $model
     puts "views: timing model written to $model"
 
     # Pins and obstructions are the same at every corner, so one session writes them.
