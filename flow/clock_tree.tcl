@@ -134,6 +134,8 @@ proc tune_macro {chain macro_pin candidates} {
         set register_mean($scene) [mean [dict values [pin_arrivals $registers $scene]]]
     }
     set fastest [lindex $macro_clock_delay_cells 0]
+    set tap [[[lindex $chain 0] findITerm A] getNet]
+    set current [list $tap [lmap cell $chain {[$cell getMaster] getName}] {*}[measure_lead $macro_pin]]
     set tried {}
     foreach item $candidates {
         lassign $item net distance
@@ -152,16 +154,18 @@ proc tune_macro {chain macro_pin candidates} {
             }
         }
     }
-    set best {}
-    foreach item [lrange [lsort -real -index 2 $predicted] 0 3] {
+    set best $current
+    foreach item [lrange [lsort -real -index 2 $predicted] 0 7] {
         lassign $item net cells
         hang_macro $chain $net $cells
         set result [list $net $cells {*}[measure_lead $macro_pin]]
-        if {![llength $best] || [lindex $result 2] < [lindex $best 2]} {
+        if {[lindex $result 2] < [lindex $best 2]} {
             set best $result
         }
     }
     hang_macro $chain {*}[lrange $best 0 1]
+    puts [format "tuned %s: lead %.1f ps at SS, %.1f ps at FF (was %.1f, %.1f)" [get_full_name $macro_pin] \
+        {*}[lrange $best 3 4] {*}[lrange $current 3 4]]
     return $best
 }
 
@@ -258,20 +262,33 @@ dict for {inst iterms} $macro_pins {
 # Tune again where a later macro moved the lead
 # Macros share taps, so every lead is measured again once all hang, and a macro that
 # left the window, less a guard for the repairs and routing to come, is searched again.
+# A search moves the leads of the macros on the same tap, so the rounds go on until
+# one leaves every macro where it was, three at most.
 lassign $macro_clock_lead lead_low lead_high
-foreach scene $scenes {
-    set register_mean($scene) [mean [dict values [pin_arrivals $registers $scene]]]
-}
-set retuned 0
-dict for {inst search} $macro_search {
-    lassign $search chain macro_pin candidates
-    lassign [measure_lead $macro_pin] cost slow fast
-    if {min($slow, $fast) < $lead_low + $macro_clock_lead_guard || max($slow, $fast) > $lead_high - $macro_clock_lead_guard} {
-        tune_macro $chain $macro_pin $candidates
-        incr retuned
+for {set round 1} {$round <= 3} {incr round} {
+    foreach scene $scenes {
+        set register_mean($scene) [mean [dict values [pin_arrivals $registers $scene]]]
+    }
+    set retuned 0
+    dict for {inst search} $macro_search {
+        lassign $search chain macro_pin candidates
+        lassign [measure_lead $macro_pin] cost slow fast
+        if {min($slow, $fast) < $lead_low + $macro_clock_lead_guard || max($slow, $fast) > $lead_high - $macro_clock_lead_guard} {
+            set before [lmap cell $chain {[$cell getMaster] getName}]
+            lappend before [[[lindex $chain 0] findITerm A] getNet]
+            tune_macro $chain $macro_pin $candidates
+            set after [lmap cell $chain {[$cell getMaster] getName}]
+            lappend after [[[lindex $chain 0] findITerm A] getNet]
+            if {$after ne $before} {
+                incr retuned
+            }
+        }
+    }
+    puts "round $round: $retuned macros hung anew"
+    if {!$retuned} {
+        break
     }
 }
-puts "searched $retuned macros again"
 
 # Report the leads
 foreach scene $scenes {

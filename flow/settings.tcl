@@ -102,16 +102,17 @@ set scan_enable_port scan_en
 set port_buffer BUFx4f_ASAP7_75t_R
 # Each SRAM hangs on the register tree through a driver and two delay cells of its own,
 # and its clock arrives this many ps (least, most) ahead of the mean register arrival at
-# every corner. The taps tried are the nearest six and the parents of the nearest two,
-# within 100 um, and the first delay cell listed is the fastest.
+# every corner. The taps tried are the nearest twelve and the parents of the nearest
+# two, within 100 um, and the first delay cell listed is the fastest. The hold delay
+# cells come last: a macro beside the clock root needs their delay on its early taps.
 set macro_clock_pin_names {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_clock_buffer_gap 1.5
-set macro_clock_tap_count 6
+set macro_clock_tap_count 12
 set macro_clock_tap_reach 100
 # Price of the wire to a tap, in ps of lead error per um, so that near taps win a tie.
 set macro_clock_wire_price 0.05
-set macro_clock_delay_cells {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set macro_clock_delay_cells {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set macro_clock_lead {20 40}
 set macro_clock_lead_guard 4
 # Registers at ports stay within this many ps of the mean arrival, the tighter of the
