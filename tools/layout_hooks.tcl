@@ -32,18 +32,3 @@ proc repair_setup_in_place {args} {
 proc repair_missed_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
-
-# Open a trial that a failed route can be taken back to
-proc begin_route_trial {} {
-    begin_trial
-}
-
-# Take a failed route back, wires and all
-proc undo_route_trial {} {
-    end_trial -undo
-}
-
-# Keep the route of the trial
-proc keep_route_trial {} {
-    end_trial -keep
-}
