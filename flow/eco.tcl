@@ -210,64 +210,12 @@ while {[llength $queue]} {
 }
 puts "removed $removed buffers that lost every load"
 
-# Find the pin edges of the changed macros
-# Vias are kept off the macro pin edges, so each new net leaves its pin along M4 and
-# turns off it within the next micron, where the frozen cells and wires leave few
-# tracks. New cells are kept out of that strip, and each new driver of a single macro
-# pin starts level with its pin just beyond it, so that its net is a short stub.
-set clearance [expr {round($macro_pin_clearance * $dbu)}]
-set pin_edges [dict create]
-set front_places [dict create]
-foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
-            continue
-        }
-        set macro_pins [lmap other [$net getITerms] {
-            expr {[[[$other getInst] getMaster] isBlock] ? $other : [continue]}
-        }]
-        if {[llength $macro_pins] != 1} {
-            continue
-        }
-        set pin [lindex $macro_pins 0]
-        set macro [$pin getInst]
-        set box [$macro getBBox]
-        lassign [$pin getAvgXY] found x y
-        set master [$inst getMaster]
-        if {$x - [$box xMin] < [$box xMax] - $x} {
-            dict set pin_edges [$macro getName] [list [expr {[$box xMin] - $clearance}] [$box yMin] [$box xMin] [$box yMax]]
-            set x [expr {[$box xMin] - $clearance - [$master getWidth]}]
-        } else {
-            dict set pin_edges [$macro getName] [list [$box xMax] [$box yMin] [expr {[$box xMax] + $clearance}] [$box yMax]]
-            set x [expr {[$box xMax] + $clearance}]
-        }
-        dict set front_places $inst [list $x [expr {$y - [$master getHeight] / 2}]]
-    }
-}
-puts "[dict size $front_places] new cells drive a macro pin, on [dict size $pin_edges] macro pin edges"
-
-# Legalize the new cells outside the pin edge strips
-# The strips are blocked only while the legalizer runs, because frozen cells stand in them.
-proc place_new_cells {} {
-    global block pin_edges
-    set blockages [lmap edge [dict values $pin_edges] {odb::dbBlockage_create $block {*}$edge}]
-    detailed_placement
-    foreach blockage $blockages {
-        odb::dbBlockage_destroy $blockage
-    }
-}
-
 # Place the new cells
 # Each new cell starts at the mean of the placed pins on its nets, repeated so that
 # cells behind other new cells follow them; the detailed placer then finds the nearest
 # free sites. Every frozen cell stays locked until the repairs are placed too.
 for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst $new_cells {
-        if {[dict exists $front_places $inst]} {
-            $inst setLocation {*}[dict get $front_places $inst]
-            $inst setPlacementStatus PLACED
-            continue
-        }
         set xs {}
         set ys {}
         foreach iterm [$inst getITerms] {
@@ -301,7 +249,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-place_new_cells
+detailed_placement
 global_connect
 check_placement
 count_moved "placed"
@@ -341,7 +289,7 @@ repair_missed_hold $eco_hold_margin
 set_dont_use $hold_delay_cells
 unset_dont_touch $frozen_cells
 count_moved "hold repaired"
-place_new_cells
+detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

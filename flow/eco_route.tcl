@@ -13,42 +13,13 @@ set_wire_values
 set block [ord::get_db_block]
 set accumulate_ends {u_psum/*/u_macro/wdata_in* u_output/sum_in*/D}
 
-# Count the router's markers
-proc marker_count {report} {
-    set file [open $report]
-    set count [regexp -all {violation type:} [read $file]]
-    close $file
-    return $count
-}
-
 # Route the nets in detail
-# The new cells stay clear of the partial-sum pin edges, where the new nets leave their
-# pins along M4, and the first route closes. The router's random choices still decide
-# it there: other seeds on the same placement drop vias onto the pins, beside the
-# macro's straps. A route that leaves markers is taken back, wires and all, and the
-# router runs again with the next seed, in a fixed order, so the stage repeats exactly.
 lassign [split $signal_layers -] bottom_layer top_layer
-set closed 0
-foreach seed {0 1 2 3} {
-    begin_route_trial
-    set keepouts [add_macro_pin_via_keepouts $block $macro_pin_via_keepout]
-    detailed_route -output_drc $layout_dir/eco_route_drc.rpt -or_seed $seed \
-        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-    foreach keepout $keepouts {
-        odb::dbObstruction_destroy $keepout
-    }
-    write_route_markers $layout_dir/eco_route_seed$seed.rpt
-    set markers [marker_count $layout_dir/eco_route_seed$seed.rpt]
-    puts "route with seed $seed: $markers markers"
-    if {!$markers} {
-        keep_route_trial
-        set closed 1
-        break
-    }
-    undo_route_trial
-}
-if {!$closed} {
-    error "the ECO route leaves markers with every seed"
+set keepouts [add_macro_pin_via_keepouts $block $macro_pin_via_keepout]
+detailed_route -output_drc $layout_dir/eco_route_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
 }
 
 # Fill the rows and check the route

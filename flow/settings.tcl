@@ -135,8 +135,6 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 set global_route_adjustment 0.25
 # V4 keep-out along each macro pin edge while the router runs, in um outside and inside.
 set macro_pin_via_keepout {0.2 0.1}
-# The ECO keeps its new cells this far from the macro pin edges that it changes, in um.
-set macro_pin_clearance 1.5
 # Each threshold flavour has its own implant, so every flavour gets its own fill.
 set filler_cells {}
 foreach flavor {L R SL} {
