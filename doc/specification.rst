@@ -260,12 +260,12 @@ takes the south 84 um. Six pin channels of 7.1 um, and 8.5 um for the
 partial-sum pair, leave the band about 47 um high.
 
 The core is the die less one row (0.27 um) at the north and south edges.
-The rails of a row on the die's edge, the wells of its cells and the vias
-onto those rails would otherwise reach up to 46 nm beyond the die, and a
-hard block must hand the chip top nothing outside its boundary. The macros
-still stand on the die's south edge, below the first row. Over this core
-the starting utilization is 53.9%, and the band starts at 62.0%. The run
-records give the densities of each layout.
+The rails of a row on the die's edge, the wells and labels of its cells and
+the vias onto those rails would otherwise reach up to 63 nm beyond the die,
+and a hard block must hand the chip top nothing outside its boundary. The
+macros still stand on the die's south edge, below the first row. Over this
+core the starting utilization is 53.9%, and the band starts at 62.0%. The
+run records give the densities of each layout.
 
 Power grid
 ~~~~~~~~~~

@@ -16,9 +16,9 @@ set core_utilization 0.54
 set core_aspect 1.6
 # The outline is held from RTL freeze on, where 54% at 1.6:1 gave this die.
 set frozen_outline {209.952 131.220}
-# The rails of the outermost rows, the cells' wells and the straps' vias onto those rails
-# reach up to 46 nm past the row edge. A row of margin at the north and south edges keeps
-# every shape inside the die.
+# The rails of the outermost rows, the cells' wells and labels and the straps' vias onto
+# those rails reach up to 63 nm past the row edge. A row of margin at the north and south
+# edges keeps every shape inside the die.
 set core_margin 0.27
 set aspect_range {1.55 1.65}
 set band_density_limit 0.62
