@@ -337,6 +337,41 @@ own-checks: $(LAYOUT_DIR)/final.v equivalence-routed
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) --no-print-directory reset-x NETLIST=$(LAYOUT_DIR)/final.v
 
+# Mutant proofs
+# Each surviving mutant is a patch of the frozen RTL. Its array and the original are
+# driven by one sequencer from reset in a harness, and the model checker proves that
+# they agree wherever the block reads them.
+MUTANT_DIR := $(BUILD)/mutant_proofs
+MUTANT_PATCHES := $(sort $(wildcard tests/cases/mutants/*.patch))
+MUTANT_NAMES := $(basename $(notdir $(MUTANT_PATCHES)))
+MUTANT_PROOF_TIMEOUT := 1800
+
+.PHONY: mutant-proofs
+
+$(MUTANT_DIR)/%/src/patched: tests/cases/mutants/%.patch $(RTL_FILES)
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	cp -r rtl $(dir $@)
+	patch -p1 --no-backup-if-mismatch -d $(dir $@) < $<
+	touch $@
+
+$(MUTANT_DIR)/%/formal/passed: $(MUTANT_DIR)/%/src/patched tests/mutants/%.sv tests/mutants/%.sby
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	cp $(RTL_FILES) sim/ICGx1_ASAP7_75t_L.sv tests/mutants/fakeram_256x128.sv tests/mutants/$*.sv tests/mutants/$*.sby $(dir $@)
+	module=$$(sed -n 's|^+++ b/rtl/\(.*\)\.sv$$|\1|p' tests/cases/mutants/$*.patch); \
+	sed "s/^module $$module\b/module $${module}_mutant/" $(MUTANT_DIR)/$*/src/rtl/$$module.sv > $(dir $@)$${module}_mutant.sv
+	@echo "mutant-proofs: proving $* against the frozen RTL"
+	(cd $(dir $@) && timeout $(MUTANT_PROOF_TIMEOUT) sby -f $*.sby > sby.log 2>&1); \
+	status=$$?; grep -E 'summary: (engine|successful|  failed)|DONE' $(dir $@)sby.log; \
+	test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(dir $@)sby.log
+	touch $@
+
+mutant-proofs: $(foreach name,$(MUTANT_NAMES),$(MUTANT_DIR)/$(name)/formal/passed)
+	@echo "mutant-proofs: $(words $(MUTANT_NAMES)) mutants proved against the frozen RTL"
+
+.SECONDARY: $(foreach name,$(MUTANT_NAMES),$(MUTANT_DIR)/$(name)/src/patched)
+
+include tools/mutant_proofs.mk
+
 # Print a variable
 print-%:
 	@echo '$($*)'
