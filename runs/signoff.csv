@@ -4,6 +4,7 @@ pisolite_npu,bench_tile_cycles,11001
 pisolite_npu,cell_area_um2,7969.22
 pisolite_npu,core_area_um2,27436.5
 pisolite_npu,die_area_um2,27549.9
+pisolite_npu,die_aspect,1.6
 pisolite_npu,excepted_endpoints,280
 pisolite_npu,exceptions,14
 pisolite_npu,hold_slack_ns,0.005003
@@ -20,6 +21,7 @@ pisolite_npu_eco,bench_tile_cycles,11001
 pisolite_npu_eco,cell_area_um2,8031.92
 pisolite_npu_eco,core_area_um2,27436.5
 pisolite_npu_eco,die_area_um2,27549.9
+pisolite_npu_eco,die_aspect,1.6
 pisolite_npu_eco,eco_instances,757
 pisolite_npu_eco,excepted_endpoints,280
 pisolite_npu_eco,exceptions,14
