@@ -213,7 +213,7 @@ through the plan.
        fill out of both counts (a trial with two fillers taken out and one
        put in counted none), so the ECO takes the fill out and puts it back
        after routing. Repair sizes cells before it adds buffers
-     - ECO sign-off, run 06: 910 added, 0 moved
+     - ECO sign-off, run 09: 757 added, 0 moved (run 06: 910)
    * - E2
      - The 100 ps kept at freeze covers the select on the write path, but
        the range limit adds about 100 ps more in series on the path into
@@ -224,7 +224,8 @@ through the plan.
        routed slack of both endpoint groups is printed by the ECO before
        it starts, and timing is repaired on the new cells only
      - ECO sign-off, run 06: +40.0 ps at the write pins and +45.5 ps at
-       ``sum_in`` at SS
+       ``sum_in`` at SS; run 09: +36.1 ps and +34.0 ps on the flow's
+       extraction
    * - E3
      - A saturated sum limited to 2^23 - 1 before a bias of -2^23 gives a
        requantization input of -1, so the INT8 output is near 0 and not 127
@@ -261,14 +262,14 @@ through the plan.
      - moderate
      - Both run on the routed ECO netlist, beside the project's own
        equivalence job
-     - ``make eco-own-checks``, runs 06 and 07
+     - ``make eco-own-checks``, runs 06, 07 and 09
    * - E7
      - The range limit placed beside ``sum_in`` takes 32 bits of each lane
        across to the band in place of 25
      - minor
      - The limit is part of ``npu_psum`` and is placed in the channel
        with the saturation
-     - ECO sign-off (routing), run 06
+     - ECO sign-off (routing), runs 06 and 09
    * - E8
      - 32 products of -128 by -128 give exactly 2^19, so the expansion sum
        is not below 2^19

@@ -13,10 +13,10 @@ and names the missing file. The commands for the layout tool are described in
 ``tools/README.rst``.
 
 Each version's views come from its own routed database: the frozen block's
-from ``build/layout`` (sign-off run 05), the ECO's from ``build/eco/layout``
-(sign-off run 06). The two differ only inside the block. Pins,
-pin order, outline and obstructions are the same, which ``make views``
-checks by comparing the two abstracts, and the port budgets are the same.
+from ``build/layout``, the ECO's from ``build/eco/layout``, both signed off
+in run 09. The two differ only inside the block. Pins, pin order, outline
+and obstructions are the same, which ``make views`` checks by comparing the
+two abstracts, and the port budgets are the same.
 
 Views
 -----
@@ -104,12 +104,12 @@ and ``max_clock_tree_path``). Time the top with propagated clocks. With
 ideal clocks the timer takes the insertion delay back out of each arc, and
 the clock-to-output times then come out 174 to 225 ps short at SS.
 
-The following figures are taken from the frozen block's models of run 06
+The following figures are taken from the frozen block's models of run 09
 (``make views``), at zero input slew with a 4 fF load on the outputs and
 propagated clocks. The scan rows come from the shift models of the same
 layout. Setup and hold are given at the block's clock pin. Setup is negative
 because the insertion delay is longer than the input paths. The ECO's models
-give the same arcs to within 1 ps.
+give the same arcs to within 0.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -120,49 +120,49 @@ give the same arcs to within 1 ps.
      - TT
      - FF
    * - ``s_axis_tdata[0]`` setup to ``clk``
-     - -19.6
-     - -44.0
-     - -55.2
+     - -5.6
+     - -37.9
+     - -53.4
    * - ``s_axis_tdata[0]`` hold to ``clk``
-     - 115.9
-     - 105.6
-     - 105.9
+     - 107.4
+     - 101.5
+     - 102.5
    * - ``m_axis_tvalid`` from ``clk``, late
-     - 463.0
-     - 353.3
-     - 292.4
+     - 560.9
+     - 402.0
+     - 314.0
    * - ``m_axis_tvalid`` from ``clk``, early
-     - 393.6
-     - 291.7
-     - 236.4
+     - 426.2
+     - 314.3
+     - 251.7
    * - ``ring_out_valid`` from ``ring_clk``, late
-     - 531.4
-     - 374.1
-     - 288.9
+     - 538.7
+     - 380.2
+     - 292.9
    * - ``scan_in[0]`` setup to ``clk``
-     - -8.3
-     - -32.5
-     - -47.9
+     - -62.6
+     - -64.0
+     - -68.2
    * - ``scan_in[0]`` hold to ``clk``
-     - 96.8
-     - 94.5
-     - 96.9
+     - 140.6
+     - 121.5
+     - 114.2
    * - ``scan_in[15]`` setup to ``ring_clk``
-     - -12.5
-     - -13.2
-     - -15.3
+     - -18.1
+     - -25.7
+     - -31.8
    * - ``scan_in[15]`` hold to ``ring_clk``
-     - 74.4
-     - 57.7
-     - 53.7
+     - 94.6
+     - 78.1
+     - 72.5
    * - ``scan_out[0]`` from ``clk``, late
-     - 384.2
-     - 285.4
-     - 232.1
+     - 382.9
+     - 284.1
+     - 230.9
    * - ``scan_out[15]`` from ``ring_clk``, late
-     - 388.4
-     - 283.4
-     - 227.0
+     - 409.2
+     - 302.3
+     - 245.2
 
 Note that the models carry the derates of the constraints. In both modes these
 are 5% on every cell, and 10% on the SRAM arcs and checks. If your top applies

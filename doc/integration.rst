@@ -166,11 +166,11 @@ layout and changes nothing else that the chip top sees.
      - As above
      - The same, and the clock tree is kept cell for cell
    * - Timing inside the block
-     - Accumulate at SS: see run 05
-     - Accumulate at SS: see run 06
+     - Accumulate at SS: see run 09
+     - Accumulate at SS: see run 09
 
 You can take either version's views without changing the chip top. Compared
 table by table, the port arcs of the two versions' timing models differ by
-less than 1 ps (``make views``, run 06), because the ECO's routing moved a
+less than 1 ps (``make views``, run 09), because the ECO's routing moved a
 few wires beside the clock tree and the ports. The models' minimum period
 follows the accumulate, which is inside the block.
