@@ -506,3 +506,4 @@ signoff-eco: $(ECO_LAYOUT_DIR)/final.gds check-floorplan-eco check-eco-macros-fa
 eco-synth: $(ECO_NETLIST)
 eco-layout: $(ECO_LAYOUT_DIR)/final.odb
 eco-gds: $(ECO_LAYOUT_DIR)/final.gds
+include release.mk

@@ -1,0 +1,78 @@
+# Release comparison
+
+RELEASE_REFERENCE := tests/cases/release_1_0/top_view.json
+RELEASE_COMMIT := e30ca8d85798085eec4f06cc00ad617f674d2e18
+RELEASE_CHECK_DIR ?= $(BUILD)/release_check
+TOP_VIEW := python3 scripts/top_view.py
+
+.PHONY: compare-release compare-release-fails release-reference
+
+# Inputs of one version: its views folder and its final DEF
+define top_view_inputs
+--abstract $(1)/$(DESIGN_TOP).lef --def $(2) --sdc func=$(1)/func.sdc --sdc shift=$(1)/shift.sdc \
+    --lef $(CELL_LEFS) $(MACRO_LEFS)
+endef
+
+# Compare both versions with release 1.0
+# Outline, pins, pin order, macros and port budgets must be those of the reference.
+# The ECO is compared even when the frozen block fails, so that one run reports both.
+compare-release:
+	@echo "compare-release: frozen block, $(VIEWS_ROOT)/frozen and $(LAYOUT_DIR)/final.def"
+	$(TOP_VIEW) compare --reference $(RELEASE_REFERENCE) \
+	    $(call top_view_inputs,$(VIEWS_ROOT)/frozen,$(LAYOUT_DIR)/final.def); \
+	frozen=$$?; \
+	echo "compare-release: ECO, $(VIEWS_ROOT)/eco and $(ECO_LAYOUT_DIR)/final.def"; \
+	$(TOP_VIEW) compare --reference $(RELEASE_REFERENCE) \
+	    $(call top_view_inputs,$(VIEWS_ROOT)/eco,$(ECO_LAYOUT_DIR)/final.def); \
+	eco=$$?; \
+	echo "compare-release: frozen block ended with $$frozen, ECO with $$eco"; \
+	test $$frozen -eq 0 && test $$eco -eq 0
+
+# Show the comparison failing on a moved pin and on a moved macro
+# The clock pin of the frozen abstract is moved 0.144 um east, and the first partial-sum
+# macro of the frozen DEF one site east. Each must end with 1, not 2, and be named.
+MOVED_PIN_DIR := $(RELEASE_CHECK_DIR)/moved_pin
+MOVED_MACRO_DEF := $(RELEASE_CHECK_DIR)/moved_macro.def
+
+compare-release-fails:
+	mkdir -p $(MOVED_PIN_DIR)
+	cp $(VIEWS_ROOT)/frozen/func.sdc $(VIEWS_ROOT)/frozen/shift.sdc $(MOVED_PIN_DIR)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    move = lambda match: "%s%.3f %s %.3f" % (match.group(1), float(match.group(2)) + 0.144, \
+	        match.group(3), float(match.group(4)) + 0.144); \
+	    text, count = re.subn(r"(PIN clk\b.*?RECT\s+)(\S+) (\S+) (\S+)", move, text, count=1, flags=re.S); \
+	    assert count == 1, "no pin clk in the abstract"; open(sys.argv[2], "w").write(text)' \
+	    $(VIEWS_ROOT)/frozen/$(DESIGN_TOP).lef $(MOVED_PIN_DIR)/$(DESIGN_TOP).lef
+	$(TOP_VIEW) compare --reference $(RELEASE_REFERENCE) \
+	    $(call top_view_inputs,$(MOVED_PIN_DIR),$(LAYOUT_DIR)/final.def) > $(RELEASE_CHECK_DIR)/moved_pin.rpt; \
+	status=$$?; cat $(RELEASE_CHECK_DIR)/moved_pin.rpt; \
+	test $$status -eq 1 || { echo "the comparison ended with $$status, not 1"; exit 1; }
+	grep -Eq '^FAIL  abstract: 1 of 609 pins differ \(1 changed, 0 missing, 0 added\)$$' \
+	    $(RELEASE_CHECK_DIR)/moved_pin.rpt
+	grep -Eq '^      clk: M5 [0-9.]+ 0\.000 [0-9.]+ 0\.084 where the reference has M5 ' \
+	    $(RELEASE_CHECK_DIR)/moved_pin.rpt
+
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text, count = re.subn(r"(- u_psum\\/g_ram\\\[0\\\]\.u_ram\\/u_macro fakeregfile_128x64 .*?\( )(\d+)", \
+	        lambda match: match.group(1) + str(int(match.group(2)) + 54), text, count=1); \
+	    assert count == 1, "no partial-sum macro in the DEF"; open(sys.argv[2], "w").write(text)' \
+	    $(LAYOUT_DIR)/final.def $(MOVED_MACRO_DEF)
+	$(TOP_VIEW) compare --reference $(RELEASE_REFERENCE) \
+	    $(call top_view_inputs,$(VIEWS_ROOT)/frozen,$(MOVED_MACRO_DEF)) > $(RELEASE_CHECK_DIR)/moved_macro.rpt; \
+	status=$$?; cat $(RELEASE_CHECK_DIR)/moved_macro.rpt; \
+	test $$status -eq 1 || { echo "the comparison ended with $$status, not 1"; exit 1; }
+	grep -Eq '^FAIL  macros: 1 of 16 macros differ \(1 changed, 0 missing, 0 added\)$$' \
+	    $(RELEASE_CHECK_DIR)/moved_macro.rpt
+	grep -Eq '^      u_psum/g_ram\[0\]\.u_ram/u_macro: fakeregfile_128x64 [NFS]+ at [0-9.]+ [0-9.]+ where the reference has ' \
+	    $(RELEASE_CHECK_DIR)/moved_macro.rpt
+	rm -f $(MOVED_MACRO_DEF)
+	@echo "the release comparison rejects a moved clock pin and a moved partial-sum macro"
+
+# Write the reference
+# Run this on a build of release 1.0 only, for example with BUILD pointing at a fresh
+# clone's build folder. Later releases are compared with it, and the script refuses a
+# build whose stamped sources differ from the release commit.
+release-reference:
+	$(TOP_VIEW) generate --out $(RELEASE_REFERENCE) --commit $(RELEASE_COMMIT) --build $(BUILD) \
+	    --stamps $(STAMP_DIR) --command 'make release-reference' \
+	    $(call top_view_inputs,$(VIEWS_ROOT)/frozen,$(LAYOUT_DIR)/final.def)
