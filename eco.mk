@@ -55,8 +55,9 @@ eco-bench: $(ECO_SRC)/design.json
 # keeps only the new unit bench and the saturation run. The saturation run is
 # made twice, because the register file's check of the written word stops it
 # before the outputs are compared. As it stands it must fail on that word, and
-# without the check it must fail on its outputs. Every failure must come from a
-# wrong value, not from a build error or a time-out.
+# without the check it must fail on its outputs. Both runs must take the preset,
+# and every failure must come from a wrong value, not from a build error or a
+# time-out.
 ECO_FROZEN := $(ECO_TESTS)/frozen
 ECO_FROZEN_RTL := rtl/npu_psum.sv
 ECO_FROZEN_UNIT := $(abspath $(ECO_FROZEN))/unit
@@ -80,10 +81,47 @@ eco-tests-fail-frozen: $(ECO_SRC)/design.json
 	test $$status -ne 0 || { echo "the saturation run passes on the frozen RTL"; exit 1; }
 	word_log=$$(ls $(ECO_FROZEN_BENCH)/run.*case=saturate*regfile_expect=*.log); \
 	output_log=$$(ls $(ECO_FROZEN_BENCH)/run.*case=saturate*.log | grep -v regfile_expect=); \
-	grep -q 'regfile expect: write .* expected' "$$word_log" \
+	grep -q 'regfile preset: write .* takes' "$$word_log" && grep -q 'regfile preset: write .* takes' "$$output_log" \
+	    || { echo "the saturation run did not take the preset"; exit 1; }; \
+	grep -q 'regfile expect: write .* is [0-9a-f]*, expected' "$$word_log" \
 	    || { echo "the saturation run did not fail on the written word"; exit 1; }; \
 	grep -q 'BENCH FAIL' "$$output_log" && grep -q 'MISMATCH output' "$$output_log" \
 	    || { echo "the saturation run without the word check did not fail on its outputs"; exit 1; }; \
+	grep -h 'regfile preset: write' "$$word_log" | head -4; \
 	grep -h 'regfile expect: write' "$$word_log" | head -4; \
 	grep -h 'MISMATCH' "$$output_log" | head -12
 	@echo "both new tests fail on the frozen partial-sum store"
+
+# Saturation run on the routed netlist
+# The copy's saturation run, on the ECO's routed netlist with the kit's cell models
+# and the copy's register file model. Every partial-sum macro must take the preset
+# and then write its expected word. ECO_SIM_NETLIST names another netlist to run.
+ECO_SIM_NETLIST ?= $(ECO_DIR)/layout/final.v
+ECO_SATURATE_SIM_DIR := $(ECO_DIR)/saturate_sim
+ECO_SIM_MODELS := $(filter-out sim/fakeregfile_128x64.sv,$(MACRO_MODELS)) $(ECO_SRC)/sim/fakeregfile_128x64.sv
+
+.PHONY: eco-saturate-sim
+
+eco-saturate-sim: private MACRO_MODELS := $(ECO_SIM_MODELS)
+eco-saturate-sim: $(ECO_SRC)/design.json
+	$(call need_file,$(ECO_SIM_NETLIST))
+	$(call write_file_list,$(ECO_SATURATE_SIM_DIR),$(ECO_SIM_NETLIST),$(ECO_SRC)/tb/pisolite_npu_tb.sv)
+	@python3 -c 'import json, sys; runs = [run for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] if "+case=saturate" in run]; assert len(runs) == 1 and "+regfile_preset_addr=" in runs[0] and " +regfile_expect=" in runs[0], "one saturation run with a preset and a word check expected"; print(runs[0])' \
+	    $(ECO_SRC)/design.json > $(ECO_SATURATE_SIM_DIR)/run.txt || { echo "FAIL  $@: no saturation run"; exit 1; }
+	@echo "$@: $$(cat $(ECO_SATURATE_SIM_DIR)/run.txt)"
+	@echo "$@: on $(ECO_SIM_NETLIST) ($(SIMULATION_VERSION))"
+	@start=$$(date +%s); \
+	$(call run_netlist_sim,$(ECO_SATURATE_SIM_DIR),pisolite_npu_tb,$$(cat $(ECO_SATURATE_SIM_DIR)/run.txt)); \
+	echo "$@: $$(($$(date +%s) - start)) s"
+	@log=$(ECO_SATURATE_SIM_DIR)/sim.log; \
+	macros=$$(sed 's/.* +regfile_expect=\([^ ]*\).*/\1/' $(ECO_SATURATE_SIM_DIR)/run.txt | tr ',' '\n' | wc -l); \
+	presets=$$(grep -c 'regfile preset: write [0-9]* of word [0-9]* takes ' $$log); \
+	words=$$(grep -c 'regfile expect: write [0-9]* of word [0-9]* is [0-9a-f]* as expected' $$log); \
+	grep -E 'regfile (preset|expect): ' $$log | head -12; \
+	if $(call sim_passed,$(ECO_SATURATE_SIM_DIR),BENCH PASS) && [ $$presets -eq $$macros ] && [ $$words -eq $$macros ]; then \
+	    echo "PASS  $@: $$presets of $$macros macros took the preset and wrote the expected word"; \
+	else \
+	    echo "FAIL  $@: exit $$(cat $(ECO_SATURATE_SIM_DIR)/status 2>/dev/null), $$presets of $$macros presets taken," \
+	        "$$words of $$macros words as expected, see $$log"; \
+	    exit 1; \
+	fi

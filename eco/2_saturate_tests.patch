@@ -223,7 +223,7 @@
                flush=True)
 --- a/sim/fakeregfile_128x64.sv
 +++ b/sim/fakeregfile_128x64.sv
-@@ -14,10 +14,147 @@
+@@ -14,10 +14,166 @@
  
    logic [63:0] memory [128];
  
@@ -235,11 +235,13 @@
 +  int preset_addr;
 +  int preset_write;
 +  logic [63:0] preset_data;
-+  int writes_seen;
-+  int idle_cycles;
-+  logic counting;
-+  logic preset_now;
-+  logic [63:0] write_word;
++  int writes_seen = 0;
++  bit preset_done = 1'b0;
++  localparam int QUIET_PERIODS = 8;
++  real period_ns;
++  realtime quiet_time;
++  realtime last_write = 0;
++  logic counting = 1'b0;
 +
 +  // Check of the word written after the preset
 +  // +regfile_expect=KEY:WORD,... holds one entry for each macro. KEY is the low
@@ -252,16 +254,19 @@
 +  int expect_count;
 +  logic [31:0] expect_key [EXPECT_MAX];
 +  logic [63:0] expect_word [EXPECT_MAX];
-+  int expect_entry;
-+  bit expect_done;
++  int expect_entry = -1;
++  bit expect_done = 1'b0;
 +
 +  initial begin
 +    preset_addr = -1;
 +    preset_write = 0;
 +    preset_data = '0;
-+    writes_seen = 0;
-+    idle_cycles = 0;
-+    counting = 1'b0;
++
++    // Take the clock period as the testbench does
++    period_ns = 0.943;
++    void'($value$plusargs("period_ns=%f", period_ns));
++    quiet_time = (QUIET_PERIODS - 0.5) * period_ns * 1ns;
++
 +    if ($value$plusargs("regfile_preset_addr=%d", preset_addr)) begin
 +      if (!$value$plusargs("regfile_preset_write=%d", preset_write)
 +          || !$value$plusargs("regfile_preset_data=%h", preset_data)
@@ -273,8 +278,6 @@
 +
 +    // Read the expected words
 +    expect_count = 0;
-+    expect_entry = -1;
-+    expect_done = 1'b0;
 +    if ($value$plusargs("regfile_expect=%s", expect_text)) begin
 +      if (preset_addr < 0)
 +        $error("regfile expect: +regfile_expect needs a valid preset");
@@ -311,32 +314,46 @@
 +    return -1;
 +  endfunction
 +
-+  // Start counting after eight cycles without a write. The registers ahead
-+  // of the write port hold any value at power-up until the reset acts, and a
-+  // write taken then must not count.
++  // Start counting at the first write that comes eight clock periods or more
++  // after the write before it, or after time zero. The registers ahead of the
++  // write port hold any value at power-up until the reset acts, and a write
++  // taken then must not count. The gap is measured in time, because a gated
++  // wclk has no edge without a write. Write edges lie whole periods apart, so
++  // the gap is compared half a period short to stay clear of rounding.
++  function automatic bit armed();
++    return counting || $realtime - last_write >= quiet_time;
++  endfunction
++
 +  always_ff @(posedge wclk) begin
-+    if (wen_in !== 1'b0)
-+      idle_cycles <= 0;
-+    else if (idle_cycles < 8)
-+      idle_cycles <= idle_cycles + 1;
-+    if (idle_cycles == 8)
-+      counting <= 1'b1;
++    if (wen_in !== 1'b0) begin
++      if (armed())
++        counting <= 1'b1;
++      last_write <= $realtime;
++    end
 +  end
 +
 +  // Replace the data of the chosen write
-+  assign preset_now = preset_addr >= 0 && counting && int'(waddr_in) == preset_addr
-+                      && writes_seen + 1 == preset_write;
-+  assign write_word = preset_now ? preset_data : wdata_in;
++  // Every block reads the state as it was before the edge, through these
++  // functions, whatever order the blocks run in.
++  function automatic bit preset_now();
++    return preset_addr >= 0 && armed() && int'(waddr_in) == preset_addr && writes_seen + 1 == preset_write;
++  endfunction
++
++  function automatic logic [63:0] write_word();
++    return preset_now() ? preset_data : wdata_in;
++  endfunction
 +
 +  always_ff @(posedge wclk) begin
-+    if (wen_in === 1'b1 && preset_addr >= 0 && counting && int'(waddr_in) == preset_addr) begin
++    if (wen_in === 1'b1 && preset_addr >= 0 && armed() && int'(waddr_in) == preset_addr) begin
 +      writes_seen <= writes_seen + 1;
-+      if (preset_now)
++      if (preset_now()) begin
++        preset_done <= 1'b1;
 +        $display("%11.3f ns  regfile preset: write %0d of word %0d takes %h in place of %h",
 +                 $realtime, preset_write, preset_addr, preset_data, wdata_in);
++      end
 +
 +      // Pick this macro's entry by the replaced word
-+      if (preset_now && expect_count > 0) begin
++      if (preset_now() && expect_count > 0) begin
 +        expect_entry <= entry_of(wdata_in[31:0]);
 +        if (entry_of(wdata_in[31:0]) < 0)
 +          $error("regfile expect: write %0d of word %0d replaces %h, whose low lane matches no +regfile_expect key",
@@ -358,8 +375,10 @@
 +    end
 +  end
 +
-+  // Fail a run that ends before the checked write
++  // Fail a run that ends before the preset or the checked write
 +  final begin
++    if (preset_addr >= 0 && !preset_done)
++      $error("regfile preset: the run ended before write %0d of word %0d", preset_write, preset_addr);
 +    if (expect_count > 0 && !expect_done)
 +      $error("regfile expect: the run ended before write %0d of word %0d", preset_write + 1, preset_addr);
 +  end
@@ -368,7 +387,7 @@
    always_ff @(posedge wclk) begin
      if (wen_in)
 -      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
-+      memory[waddr_in] <= (write_word & wmask_in) | (memory[waddr_in] & ~wmask_in);
++      memory[waddr_in] <= (write_word() & wmask_in) | (memory[waddr_in] & ~wmask_in);
    end
  
    // Read, else hold the last word
