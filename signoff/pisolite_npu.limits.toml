@@ -11,11 +11,13 @@ ir_drop_pct = 3
 [routing]
 top_layer = "M7"
 
-# each SRAM macro counts at least 4 mW: the single-port views give about 3.0 mW
-# from their ungated clock at 943 ps, and the two-port view about 5.8 mW alone
+# each SRAM macro counts 4 mW beyond its view's own power, so that the power and the
+# static IR drop assume at least the requirements' 4 mW per macro whether or not its
+# clock is gated (a gated view gives little more than its 0.13 mW of leakage)
 [power.macro_mw]
-fakeram_256x64 = 1.1
-fakeram_256x128 = 1.1
+fakeram_256x64 = 4.0
+fakeram_256x128 = 4.0
+fakeregfile_128x64 = 4.0
 
 # crossings between clk and ring_clk, and asynchronous resets, within one core period
 [timing]
