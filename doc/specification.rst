@@ -170,7 +170,17 @@ Every macro sits behind a wrapper (``npu_sram_sp_256x64``,
 simulation model of each macro in ``sim/``, because the platform's register
 file model has other ports. Every SRAM input is driven from a register,
 except the partial-sum write data, which comes from the accumulate in the
-same cycle, and all read data is registered before use. The SRAM clocks are never gated.
+same cycle, and all read data is registered before use.
+
+Each wrapper gates its macro's clock with a clock gate of its own
+(``npu_clock_gate``), so that an idle macro draws no clock power. A
+single-port macro's ``clk`` is enabled by its chip enable, and a two-port
+macro's ``rclk`` and ``wclk`` by its read and write enables. A macro clock
+pin therefore sees a rising edge in exactly the cycles in which its enable is
+high at that edge, and the macro behaves cycle for cycle as with a free
+clock: its read data holds in every cycle without a read. The scan enable
+holds every gate open, and the enables are low in shift mode, so the macros
+keep their contents while the chains shift.
 All SRAM views are typical-only, so every timing and power figure that rests
 on them is an estimate.
 
@@ -183,10 +193,14 @@ projection arrays and the output stage each have a clock gate
 (``npu_clock_gate``, an integrated clock gate whose test enable is
 ``scan_en``). Each gate's enable is ORed with the core reset, because the
 gated flip-flops take the reset synchronously and need clock edges to do so.
-The SRAM clock pins hang on the register tree, not on a separate macro
-tree, and arrive 20 to 40 ps ahead of the mean register arrival. That gives
-hold margin at the SRAM inputs and costs setup time only on write and
-address paths.
+The SRAM clock gates hang on the register tree, not on a separate macro
+tree. Each gate drives its pin through a delay cell and a driver, because
+a gate that drives a 25 fF SRAM pin itself gives a clock slew near 200 ps
+and about 75 ps of delay spread between SS and FF. The SRAM clock pins
+arrive 20 to 40 ps ahead of the mean register arrival at SS and FF. That
+gives hold margin at the SRAM inputs and costs setup time only on write and
+address paths. The enables reach the gates about one hang earlier than
+they reached the macros, and they close in the cycle without an exception.
 
 Each reset pin goes to four reset synchronizers (``npu_reset_sync``), one for
 each domain that must see it. A synchronizer clears two flip-flops

@@ -159,6 +159,7 @@ module npu_ibuf (
   // Input macros
   npu_sram_sp_256x64 u_ram_a0 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_ce[0] & ~scan_en),
     .write_enable(ram_we[0]),
     .addr(ram_addr[0]),
@@ -168,6 +169,7 @@ module npu_ibuf (
 
   npu_sram_sp_256x64 u_ram_a1 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_ce[1] & ~scan_en),
     .write_enable(ram_we[1]),
     .addr(ram_addr[1]),
@@ -177,6 +179,7 @@ module npu_ibuf (
 
   npu_sram_sp_256x64 u_ram_b0 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_ce[2] & ~scan_en),
     .write_enable(ram_we[2]),
     .addr(ram_addr[2]),
@@ -186,6 +189,7 @@ module npu_ibuf (
 
   npu_sram_sp_256x64 u_ram_b1 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_ce[3] & ~scan_en),
     .write_enable(ram_we[3]),
     .addr(ram_addr[3]),

@@ -96,6 +96,7 @@ module npu_obuf (
 
   npu_sram_sp_256x64 u_ram0 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_ce[0] & ~scan_en),
     .write_enable(ram_we[0]),
     .addr(ram_addr[0]),
@@ -105,6 +106,7 @@ module npu_obuf (
 
   npu_sram_sp_256x64 u_ram1 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_ce[1] & ~scan_en),
     .write_enable(ram_we[1]),
     .addr(ram_addr[1]),

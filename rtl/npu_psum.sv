@@ -87,6 +87,7 @@ module npu_psum
   for (genvar m = 0; m < 4; m++) begin : g_ram
     npu_sram_2p_128x64 u_ram (
       .clk(clk),
+      .scan_en(scan_en),
       .read_enable(read_en & ~scan_en),
       .read_addr(read_addr),
       .read_data(read_data[m]),

@@ -63,6 +63,7 @@ module npu_table_pair (
 
   npu_sram_sp_256x128 u_ram0 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_ce[0] & ~scan_en),
     .write_enable(ram_we[0]),
     .addr(ram_addr[0]),
@@ -72,6 +73,7 @@ module npu_table_pair (
 
   npu_sram_sp_256x128 u_ram1 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_ce[1] & ~scan_en),
     .write_enable(ram_we[1]),
     .addr(ram_addr[1]),
