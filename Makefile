@@ -507,3 +507,4 @@ eco-synth: $(ECO_NETLIST)
 eco-layout: $(ECO_LAYOUT_DIR)/final.odb
 eco-gds: $(ECO_LAYOUT_DIR)/final.gds
 include release.mk
+include tests/unit_fails.mk
