@@ -340,13 +340,24 @@ own-checks: $(LAYOUT_DIR)/final.v equivalence-routed
 # Mutant proofs
 # Each surviving mutant is a patch of the frozen RTL. Its array and the original are
 # driven by one sequencer from reset in a harness, and the model checker proves that
-# they agree wherever the block reads them.
+# they agree wherever the block reads them. A harness may assume a lemma, a property of
+# the frozen RTL that is proved in a smaller harness of its own and seen to fail on the
+# broken copy in tests/cases/mutants/broken/.
 MUTANT_DIR := $(BUILD)/mutant_proofs
 MUTANT_PATCHES := $(sort $(wildcard tests/cases/mutants/*.patch))
 MUTANT_NAMES := $(basename $(notdir $(MUTANT_PATCHES)))
+MUTANT_LEMMAS := project_table_hold
 MUTANT_PROOF_TIMEOUT := 1800
 
 .PHONY: mutant-proofs
+
+# Run job $(1) in the folder of $@ and require result $(2) with exit code $(3)
+define run_mutant_sby
+	(cd $(dir $@) && timeout $(MUTANT_PROOF_TIMEOUT) sby -f $(1).sby > sby.log 2>&1); \
+	status=$$?; grep -E 'summary: (engine|successful|  failed)|DONE' $(dir $@)sby.log; \
+	test $$status -eq $(3) && grep -q 'DONE ($(2), rc=$(3))' $(dir $@)sby.log \
+	    || { echo "mutant-proofs: $(1) did not end in $(2) (exit $$status)"; exit 1; }
+endef
 
 $(MUTANT_DIR)/%/src/patched: tests/cases/mutants/%.patch $(RTL_FILES)
 	rm -rf $(dir $@) && mkdir -p $(dir $@)
@@ -354,18 +365,40 @@ $(MUTANT_DIR)/%/src/patched: tests/cases/mutants/%.patch $(RTL_FILES)
 	patch -p1 --no-backup-if-mismatch -d $(dir $@) < $<
 	touch $@
 
-$(MUTANT_DIR)/%/formal/passed: $(MUTANT_DIR)/%/src/patched tests/mutants/%.sv tests/mutants/%.sby
+$(MUTANT_DIR)/%/formal/passed: $(MUTANT_DIR)/%/src/patched tests/mutants/%.sv tests/mutants/%.sby tests/mutants/fakeram_256x128.sv
 	rm -rf $(dir $@) && mkdir -p $(dir $@)
 	cp $(RTL_FILES) sim/ICGx1_ASAP7_75t_L.sv tests/mutants/fakeram_256x128.sv tests/mutants/$*.sv tests/mutants/$*.sby $(dir $@)
 	module=$$(sed -n 's|^+++ b/rtl/\(.*\)\.sv$$|\1|p' tests/cases/mutants/$*.patch); \
 	sed "s/^module $$module\b/module $${module}_mutant/" $(MUTANT_DIR)/$*/src/rtl/$$module.sv > $(dir $@)$${module}_mutant.sv
 	@echo "mutant-proofs: proving $* against the frozen RTL"
-	(cd $(dir $@) && timeout $(MUTANT_PROOF_TIMEOUT) sby -f $*.sby > sby.log 2>&1); \
-	status=$$?; grep -E 'summary: (engine|successful|  failed)|DONE' $(dir $@)sby.log; \
-	test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(dir $@)sby.log
+	$(call run_mutant_sby,$*,PASS,0)
 	touch $@
 
+# The weight mutant's harness assumes that the projection table's read data holds
+# from the first part of a load to the second
+$(MUTANT_DIR)/project_lane0_weight/formal/passed: $(MUTANT_DIR)/lemmas/project_table_hold/formal/passed
+
+$(MUTANT_DIR)/lemmas/%/formal/passed: tests/mutants/%.sv tests/mutants/%.sby tests/mutants/fakeram_256x128.sv $(RTL_FILES)
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	cp $(RTL_FILES) sim/ICGx1_ASAP7_75t_L.sv tests/mutants/fakeram_256x128.sv tests/mutants/$*.sv tests/mutants/$*.sby $(dir $@)
+	@echo "mutant-proofs: proving the lemma $* on the frozen RTL"
+	$(call run_mutant_sby,$*,PASS,0)
+	touch $@
+
+# The lemma must fail on its broken copy, with a counterexample
+$(MUTANT_DIR)/lemmas/%/broken/failed: tests/cases/mutants/broken/%.patch tests/mutants/%.sv tests/mutants/%.sby tests/mutants/fakeram_256x128.sv $(RTL_FILES)
+	rm -rf $(dir $@) && mkdir -p $(dir $@)src
+	cp -r rtl $(dir $@)src
+	patch -p1 --no-backup-if-mismatch -d $(dir $@)src < $<
+	cp $(addprefix $(dir $@)src/,$(RTL_FILES)) sim/ICGx1_ASAP7_75t_L.sv tests/mutants/fakeram_256x128.sv tests/mutants/$*.sv tests/mutants/$*.sby $(dir $@)
+	@echo "mutant-proofs: checking that the lemma $* fails on $<"
+	$(call run_mutant_sby,$*,FAIL,2)
+	grep -q 'summary: *failed assertion' $(dir $@)sby.log
+	touch $@
+
+mutant-proofs: $(foreach name,$(MUTANT_LEMMAS),$(MUTANT_DIR)/lemmas/$(name)/formal/passed $(MUTANT_DIR)/lemmas/$(name)/broken/failed)
 mutant-proofs: $(foreach name,$(MUTANT_NAMES),$(MUTANT_DIR)/$(name)/formal/passed)
+	@echo "mutant-proofs: lemmas proved, and failing on their broken copies: $(MUTANT_LEMMAS)"
 	@echo "mutant-proofs: $(words $(MUTANT_NAMES)) mutants proved against the frozen RTL"
 
 .SECONDARY: $(foreach name,$(MUTANT_NAMES),$(MUTANT_DIR)/$(name)/src/patched)

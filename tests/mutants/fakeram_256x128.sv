@@ -9,7 +9,11 @@ module fakeram_256x128 (
   output logic [127:0] rd_out
 );
 
-  // Take the read data from the harness, which leaves it free on every step
-  assign rd_out = project_lane0_weight_proof.sram_read_data;
+  // Let the read data take any value on every step
+  // Read this file with read_verilog -formal. The SystemVerilog front end ties an
+  // undriven wire to x even with the attribute, which would make the data constant.
+  (* anyseq *) logic [127:0] free_data;
+
+  assign rd_out = free_data;
 
 endmodule

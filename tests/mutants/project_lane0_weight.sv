@@ -20,8 +20,7 @@ module project_lane0_weight_proof
   input  logic [127:0]  table_wr_data,
   input  logic [127:0]  exp_table_data,
   input  logic [127:0]  dw_table_data,
-  input  logic [63:0]   ibuf_data,
-  input  logic [127:0]  sram_read_data
+  input  logic [63:0]   ibuf_data
 );
 
   logic [2:0] edges = 3'd0;
@@ -61,6 +60,14 @@ module project_lane0_weight_proof
   logic expand_busy;
   logic depthwise_busy;
   logic project_busy;
+  logic arrays_idle;
+  logic first_part_seen;
+  logic [2:0] first_part_row;
+  logic first_part_on;
+  logic [127:0] first_part_data;
+  logic row0_first_part;
+  logic row0_second_part;
+  logic [7:0] row0_weight [16];
 
   // Count the first edges of clk
   always_ff @(posedge clk) begin
@@ -255,6 +262,29 @@ module project_lane0_weight_proof
     .busy()
   );
 
+  // Keep each first-part load for the cycle after it
+  always_ff @(posedge clk) begin
+    first_part_seen <= load_valid && !load_part;
+    first_part_row <= load_row;
+    first_part_on <= load_row_on;
+    first_part_data <= proj_table_data;
+  end
+
+  // Take the table read register's hold as proved by the project_table_hold job
+  always_comb begin
+    if (edges >= 3'd3 && first_part_seen && load_valid && load_part) begin
+      assume (proj_table_data == first_part_data);
+    end
+  end
+
+  assign arrays_idle = !expand_busy && !depthwise_busy && !project_busy;
+  assign row0_first_part = load_valid && load_row == 3'd0 && !load_part;
+  assign row0_second_part = load_valid && load_row == 3'd0 && load_part;
+
+  for (genvar o = 0; o < 16; o++) begin : g_row0_weight
+    assign row0_weight[o] = first_part_on ? first_part_data[8*o +: 8] : 8'd0;
+  end
+
   // Compare the two arrays once out of the first reset
   always_comb begin
     if (edges >= 3'd3) begin
@@ -267,6 +297,90 @@ module project_lane0_weight_proof
       // The multipliers read the weights for the pixel in request
       if (u_original.request.valid) begin
         assert (u_mutant.weight[0] == u_original.weight[0]);
+      end
+    end
+  end
+
+  // Strengthen the comparison to an inductive invariant
+  // The state names do not resolve through the hierarchy, so LOAD is 5, RUN is 6 and
+  // SWITCH is 1.
+  always_comb begin
+    if (edges >= 3'd3) begin
+      // Equal pixel pipelines and clock gates
+      assert (u_mutant.first_half == u_original.first_half);
+      assert (u_mutant.second_half == u_original.second_half);
+      assert (u_mutant.product_valid == u_original.product_valid);
+      assert (u_mutant.sum_valid == u_original.sum_valid);
+      assert (u_mutant.u_clock_gate.u_icg.enable_latched == u_original.u_clock_gate.u_icg.enable_latched);
+
+      // Configuration changes only out of SWITCH
+      if (layer_switch) begin
+        assert (u_sequencer.state == 3'd1);
+      end
+
+      // Idle arrays until the sequencer runs
+      if (u_sequencer.state <= 3'd5) begin
+        assert (arrays_idle);
+      end
+
+      // Load steps in flight, four cycles from the table read
+      if (u_sequencer.state == 3'd5) begin
+        assert (u_sequencer.step <= 4'd3);
+        for (int i = 0; i < 3; i++) begin
+          if (u_sequencer.step > 4'(i)) begin
+            assert (u_sequencer.load_delay_valid[i]);
+            assert ({u_sequencer.load_delay_row[i], u_sequencer.load_delay_part[i]} == u_sequencer.step - 4'(i + 1));
+          end
+        end
+      end
+
+      // A first part is followed by the second part of its row
+      if (u_sequencer.load_delay_valid[0] && !u_sequencer.load_delay_part[0]) begin
+        assert (u_sequencer.state == 3'd5);
+        assert (u_sequencer.step == {u_sequencer.load_delay_row[0], 1'b1});
+        assert (u_sequencer.load_channel_on == u_sequencer.load_delay_on[0]);
+      end
+      for (int i = 1; i < 4; i++) begin
+        if (u_sequencer.load_delay_valid[i] && !u_sequencer.load_delay_part[i]) begin
+          assert (u_sequencer.load_delay_valid[i - 1] && u_sequencer.load_delay_part[i - 1]);
+          assert (u_sequencer.load_delay_row[i - 1] == u_sequencer.load_delay_row[i]);
+          assert (u_sequencer.load_delay_on[i - 1] == u_sequencer.load_delay_on[i]);
+        end
+      end
+
+      // A second part follows the first part of its row
+      for (int i = 0; i < 3; i++) begin
+        if (u_sequencer.load_delay_valid[i] && u_sequencer.load_delay_part[i]) begin
+          assert (u_sequencer.load_delay_valid[i + 1] && !u_sequencer.load_delay_part[i + 1]);
+          assert (u_sequencer.load_delay_row[i + 1] == u_sequencer.load_delay_row[i]);
+        end
+      end
+      if (row0_second_part) begin
+        assert (first_part_seen && first_part_row == 3'd0 && first_part_on == load_row_on);
+        assert (!depthwise_busy && !project_busy);
+      end
+
+      // The row-0 load comes out of LOAD into the first cycle of RUN
+      for (int i = 0; i < 3; i++) begin
+        if (u_sequencer.load_delay_valid[i] && u_sequencer.load_delay_row[i] == 3'd0
+            && !u_sequencer.load_delay_part[i]) begin
+          assert (u_sequencer.state == 3'd5 && u_sequencer.step == 4'(i + 1));
+        end
+      end
+      if (row0_first_part) begin
+        assert (u_sequencer.state == 3'd6 && arrays_idle);
+      end
+
+      // The original holds the word of its last row-0 load
+      if (first_part_seen && first_part_row == 3'd0) begin
+        for (int o = 0; o < 16; o++) begin
+          assert (u_original.weight[0][o] == row0_weight[o]);
+        end
+      end
+
+      // The weights differ only until the second part of a row-0 load
+      if (u_mutant.weight[0] != u_original.weight[0]) begin
+        assert (u_sequencer.state <= 3'd5 || row0_first_part || row0_second_part);
       end
     end
   end
