@@ -235,7 +235,8 @@ foreach inst [$block getInsts] {
 
 # Plan the densities
 # The channels take the registers on macro pins and the logic that drives macro inputs
-# (the accumulate adders ahead of the partial-sum write ports); the band takes the rest.
+# (the accumulate adders ahead of the partial-sum write ports), and the placer fills them
+# up to their target density with band logic where that is less. The band takes the rest.
 proc planned_area {master} {
     global db dbu
     if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavor]} {
@@ -289,7 +290,7 @@ while {[llength $queue]} {
 }
 set macro_side_area [tcl::mathop::+ 0.0 {*}[dict values $channel_insts]]
 puts [format "macro-side cells %d, %.1f um2" [dict size $channel_insts] $macro_side_area]
-set channel_cells [expr {min($macro_side_area, $channel_density_target * $channel_rows)}]
+set channel_cells [expr {max($macro_side_area, $channel_density_target * $channel_rows)}]
 set band_cells [expr {$cell_area - $channel_cells}]
 set channel_density [expr {$channel_cells / $channel_rows}]
 set band_density [expr {$band_cells / $band_rows}]
