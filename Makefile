@@ -94,7 +94,7 @@ $(STAMP_DIR)/6_detail_place.sum: $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/5_scan_stitch.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/detail_place.tcl)
 
 $(STAMP_DIR)/7_clock_tree.sum: $(LAYOUT_DIR)/6_detail_place.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/6_detail_place.odb $(FUNC_SDC) $(LAYOUT_SETUP) $(LAYOUT_SHARED) flow/clock_tree.tcl)
+	$(call content_stamp,$(LAYOUT_DIR)/6_detail_place.odb $(FUNC_SDC) $(LAYOUT_SETUP) $(LAYOUT_SHARED) flow/clock_tree.tcl flow/scan_restitch.tcl)
 
 $(STAMP_DIR)/8_global_route.sum: $(LAYOUT_DIR)/7_clock_tree.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/7_clock_tree.odb $(FUNC_SDC) $(LAYOUT_SETUP) $(LAYOUT_SHARED) flow/global_route.tcl)
@@ -334,7 +334,7 @@ signoff-frozen: $(LAYOUT_DIR)/final.gds $(CLOCK_REPORT) $(RESET_BOUND_REPORT) $(
 # Own checks of the routed layout
 # The scan shift and reset runs take the routed netlist, and equivalence proves it.
 own-checks: $(LAYOUT_DIR)/final.v equivalence-routed
-	$(MAKE) --no-print-directory scan-sim NETLIST=$(LAYOUT_DIR)/final.v
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(LAYOUT_DIR)/final.v SCAN_REPORT=$(LAYOUT_DIR)/scan_chains_restitched.rpt
 	$(MAKE) --no-print-directory reset-x NETLIST=$(LAYOUT_DIR)/final.v
 
 # Mutant proofs
@@ -490,8 +490,10 @@ $(ECO_DIR)/equivalence/passed: $(ECO_LAYOUT_DIR)/final.v $(ECO_NETLIST)
 	touch $@
 
 eco-own-checks: $(ECO_LAYOUT_DIR)/final.v $(ECO_DIR)/equivalence/passed
-	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_SIM_DIR=$(ECO_DIR)/scan_sim
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_SIM_DIR=$(ECO_DIR)/scan_sim SCAN_REPORT=$(LAYOUT_DIR)/scan_chains_restitched.rpt
 	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO_LAYOUT_DIR)/final.v DESIGN_NETLIST=$(ECO_NETLIST) RESET_X_DIR=$(ECO_DIR)/reset_x
+	$(MAKE) --no-print-directory eco-saturate-sim
+	$(MAKE) --no-print-directory scan-chains-check scan-chains-fails
 
 # Floorplan check of the ECO
 # Beside the frozen block's checks, every macro must keep its origin and orientation.
@@ -541,3 +543,4 @@ eco-layout: $(ECO_LAYOUT_DIR)/final.odb
 eco-gds: $(ECO_LAYOUT_DIR)/final.gds
 include release.mk
 include tests/unit_fails.mk
+include tests/scan/scan_checks.mk

@@ -283,3 +283,68 @@ through the plan.
      - minor
      - The specification names that exception
      - None needed
+
+Release 1.1
+-----------
+
+Release 1.1 gates the SRAM clocks, restitches the scan chains after the
+clock tree and makes the late change again on the new layout. Working the
+changes through the design before the runs showed five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The saturation case arms its preset in the register file's model
+       after eight ``wclk`` edges without a write. With ``wclk`` gated by
+       the write enable there are no such edges, so the preset never
+       applies and the run fails
+     - serious
+     - The model arms at the first write that comes eight clock periods or
+       more after the one before it, measured in time, and a run that asks
+       for a preset and never takes it fails
+     - ECO bench on the gated RTL and ``make eco-saturate-sim`` on the
+       routed ECO netlist (run 10)
+   * - G2
+     - A clock gate that drives a 25 fF SRAM clock pin itself gives a clock
+       slew near 200 ps and about 75 ps of delay spread between SS and FF,
+       against a lead window of 20 ps
+     - serious
+     - Each gate stands at the head of its macro's hang and drives a delay
+       cell, and a driver beside the pin drives the pin. The clock tree
+       script lifts and hangs the gates' clock pins
+     - ``make clock-report`` at SS and FF and sign-off's clock slew check
+       (run 10)
+   * - G3
+     - A restitch that orders flops only by clock arrival bounds nothing, and
+       one that runs after the hold repair leaves buffers on the old hops
+     - moderate
+     - The capture clock of every hop may lag its launch clock by no more
+       than the launching flop's clock to output, less the SI hold, the
+       8 ps uncertainty and the repair's margin. The restitch runs in the
+       clock tree stage before the timing and hold repairs
+     - Hold buffers by kind in ``make hold-report`` (run 10)
+   * - G4
+     - The projection weights' part-1 load reads the table pair's read
+       register, which must hold from the part-0 load. With the macro
+       clock gated, a change there would go unseen by the bench
+     - moderate
+     - The read register is clocked by the free clock and loads only on a
+       captured read, which a unit bench checks while the macro clock is
+       stopped. The weight mutant's proof assumes the same property, proved
+       on its own
+     - Unit bench ``npu_table_pair`` and ``make mutant-proofs`` (run 10)
+   * - G5
+     - The rule that no chain ends on a crossing's first stage was checked
+       only on the placed database, before the restitch and the ECO could
+       change the chain ends
+     - moderate
+     - The chain check runs on the final DEF of both versions as well as
+       on the placed one
+     - ``make scan-chains-check`` (run 10)

@@ -235,7 +235,17 @@ reset synchronizers' flip-flops are not scanned. In the ``shift`` mode
 gates pass the clock. In the ``func`` mode ``scan_en`` is 0. The RTL has the
 scan ports, with ``scan_out`` tied low, and the layout flow swaps the
 flip-flops after the floorplan and stitches the chains in placement order
-after the first global placement.
+after the first global placement. The core flops are split west to east into
+15 chains whose lengths differ by one flop at most, and no chain ends on the
+first stage of a crossing.
+
+Once the clock tree stands, each chain is ordered again, with the same flops,
+by their clock arrivals and places. A shift hop misses hold when its capture
+clock arrives later than its launch clock. No hop's capture clock may
+therefore lag its launch clock by more than the launching flop's clock to
+output, less the capturing flop's SI hold, the 8 ps hold uncertainty and the
+hold repair's 10 ps margin. This is done before the timing and hold repairs,
+so that no buffer is put on a hop that then goes away.
 
 Floorplan
 ---------

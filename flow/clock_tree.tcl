@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_reports.tcl]
 source [file join [file dirname [info script]] .. scripts clock_arrival.tcl]
 source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
+source [file join [file dirname [info script]] scan_restitch.tcl]
 read_stage 6_detail_place
 read_sdc $::env(FUNC_SDC)
 set_wire_values
@@ -13,22 +14,36 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set scenes {slow fast}
 
-# Lift the SRAM clock pins
-# The tree builder would put the macros on a tree of their own. They go back onto the
-# register tree once it stands, each macro through a driver and two delay cells.
+# Lift the SRAM clock gates
+# Each SRAM clock pin has a clock gate of its own. The tree builder would put the gates on
+# a tree of their own, so they go back onto the register tree once it stands, each
+# through a delay cell and a driver that stays on its macro's pin.
 set macro_pins [dict create]
 set macro_root ""
 foreach iterm [macro_clock_iterms $block $macro_clock_pin_names] {
     set net [$iterm getNet]
-    if {$macro_root eq ""} {
-        set macro_root [$net getName]
-    } elseif {[$net getName] ne $macro_root} {
-        error "SRAM clock pins lie on both $macro_root and [$net getName]"
+    set gate ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set gate [$other getInst]
+        }
     }
-    dict lappend macro_pins [$iterm getInst] $iterm
-    $iterm disconnect
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "SRAM clock pin [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] has no clock gate of its own"
+    }
+    if {[llength [$net getITerms]] != 2} {
+        error "clock gate [plain_name $gate] drives more than its SRAM pin"
+    }
+    set gate_clock [[$gate findITerm CLK] getNet]
+    if {$macro_root eq ""} {
+        set macro_root [$gate_clock getName]
+    } elseif {[$gate_clock getName] ne $macro_root} {
+        error "SRAM clock gates lie on both $macro_root and [$gate_clock getName]"
+    }
+    dict set macro_pins $gate $iterm
+    [$gate findITerm CLK] disconnect
 }
-puts "lifted [llength [concat {*}[dict values $macro_pins]]] SRAM clock pins off $macro_root"
+puts "lifted [dict size $macro_pins] SRAM clock gates off $macro_root"
 
 # Build the trees
 build_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew
@@ -59,8 +74,10 @@ puts "buffered [llength $buffered_ports] ports: $buffered_ports"
 estimate_parasitics -placement
 
 # Collect the taps of the register tree
-# Every net behind a tree buffer is a tap; nets behind clock gates are not, because
-# the SRAM clocks are never gated.
+# Every net behind a tree buffer is a tap, but for the root buffer's own net. That net
+# runs from the clock port at the die's south edge, under the macro wall, and a hang
+# from it would stand on the macros. Nets behind the other clock gates are not taps,
+# because their registers stop with their units.
 set taps {}
 set parent [dict create]
 set queue [list [$block findNet $macro_root]]
@@ -76,10 +93,13 @@ while {[llength $queue]} {
                 break
             }
         }
-        set points [lmap term [[$output getNet] getITerms] {lrange [$term getAvgXY] 1 2}]
-        lappend taps [list [$output getNet] $points]
         dict set parent [$output getNet] $net
         lappend queue [$output getNet]
+        if {[$net getName] eq $macro_root} {
+            continue
+        }
+        set points [lmap term [[$output getNet] getITerms] {lrange [$term getAvgXY] 1 2}]
+        lappend taps [list [$output getNet] $points]
     }
 }
 puts "[llength $taps] taps on the tree of $macro_root"
@@ -109,10 +129,16 @@ proc measure_lead {macro_pin} {
     list [lead_cost $leads] {*}$leads
 }
 
-# Set the tap and the delay cells of a macro
-# The chain runs from the tap through the first delay cell and the second to the driver.
+# Set the tap, the gate and the delay cells of a macro
+# The hang runs from the tap through the gate and the delay cells to the driver. The
+# gate stands at the point of the tap nearest the driver and the delay cells along the
+# way, so that each cell drives an equal share of the wire, as the tree's own buffers
+# do. A hang whose wire is driven from the tap alone is mostly wire delay, which scales
+# less from SS to FF than the registers' tree and leaves the lead 15 ps apart at the two
+# corners.
 proc hang_macro {chain net cells} {
-    set input [[lindex $chain 0] findITerm A]
+    global hang_driver
+    set input [[lindex $chain 0] findITerm CLK]
     if {[$input getNet] ne $net} {
         $input disconnect
         $input connect $net
@@ -122,40 +148,80 @@ proc hang_macro {chain net cells} {
             $inst swapMaster [[ord::get_db] findMaster $cell]
         }
     }
+    lassign [dict get $hang_driver [lindex $chain 0]] driver_x driver_y
+    set head {}
+    foreach iterm [$net getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {![llength $head] || $distance < [lindex $head 2]} {
+            set head [list $x $y $distance]
+        }
+    }
+    lassign $head head_x head_y
+    set count [llength $chain]
+    foreach inst $chain index [lsearch -all $chain *] {
+        set x [expr {round($head_x + double($index) / $count * ($driver_x - $head_x))}]
+        set y [expr {round($head_y + double($index) / $count * ($driver_y - $head_y))}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
 }
 
-# Search taps and delay cells for one macro
+# List the choices of delay cells for a hang
+# The order of the cells in a hang makes little difference, so each set is listed once.
+proc delay_choices {cells stages} {
+    if {$stages == 0} {
+        return [list {}]
+    }
+    set choices {}
+    foreach cell $cells index [lsearch -all $cells *] {
+        foreach rest [delay_choices [lrange $cells $index end] [expr {$stages - 1}]] {
+            lappend choices [list $cell {*}$rest]
+        }
+    }
+    return $choices
+}
+
+# Search taps, gates and delay cells for one macro
 # Each edit of the netlist retimes the design, so not every choice is tried. The taps
 # are timed with the fastest cells, and the other cells are taken to be slower by what
-# they measured on the first macro. The best few choices by that are then timed.
+# they measured on the first macro. The best few choices by that are then timed. The
+# gate's threshold flavour sets how its delay scales from SS to FF, which moves the
+# lead at one corner against the other.
 proc tune_macro {chain macro_pin candidates} {
-    global macro_clock_delay_cells macro_clock_wire_price cell_delay scenes registers register_mean
+    global macro_clock_delay_cells macro_clock_gate_cells macro_clock_wire_price cell_delay scenes registers register_mean
     foreach scene $scenes {
         set register_mean($scene) [mean [dict values [pin_arrivals $registers $scene]]]
     }
     set fastest [lindex $macro_clock_delay_cells 0]
-    set tap [[[lindex $chain 0] findITerm A] getNet]
+    set fastest_gate [lindex $macro_clock_gate_cells 0]
+    set stages [expr {[llength $chain] - 1}]
+    set tap [[[lindex $chain 0] findITerm CLK] getNet]
     set current [list $tap [lmap cell $chain {[$cell getMaster] getName}] {*}[measure_lead $macro_pin]]
     set tried {}
     foreach item $candidates {
         lassign $item net distance
-        hang_macro $chain $net [list $fastest $fastest]
+        hang_macro $chain $net [list $fastest_gate {*}[lrepeat $stages $fastest]]
         lappend tried [list $net $distance {*}[lrange [measure_lead $macro_pin] 1 end]]
     }
     set predicted {}
     foreach item $tried {
         lassign $item net distance
-        foreach first $macro_clock_delay_cells index [lsearch -all $macro_clock_delay_cells *] {
-            foreach second [lrange $macro_clock_delay_cells $index end] {
+        foreach gate $macro_clock_gate_cells {
+            foreach delays [delay_choices $macro_clock_delay_cells $stages] {
+                set cells [list $gate {*}$delays]
                 set leads [lmap lead [lrange $item 2 end] scene $scenes {
-                    expr {$lead - [dict get $cell_delay $first $scene] - [dict get $cell_delay $second $scene]}
+                    expr {$lead - [tcl::mathop::+ {*}[lmap cell $cells {dict get $cell_delay $cell $scene}]]}
                 }]
-                lappend predicted [list $net [list $first $second] [expr {[lead_cost $leads] + $macro_clock_wire_price * $distance}]]
+                lappend predicted [list $net $cells [expr {[lead_cost $leads] + $macro_clock_wire_price * $distance}]]
             }
         }
     }
     set best $current
-    foreach item [lrange [lsort -real -index 2 $predicted] 0 7] {
+    foreach item [lrange [lsort -real -index 2 $predicted] 0 11] {
         lassign $item net cells
         hang_macro $chain $net $cells
         set result [list $net $cells {*}[measure_lead $macro_pin]]
@@ -170,22 +236,24 @@ proc tune_macro {chain macro_pin candidates} {
 }
 
 # Hang the macros on the tree
-# Each macro gets a driver just outside its pin edge, in the channel, and two delay cells
-# beside it. The taps tried are the nearest and the parents of the two nearest, within
-# reach, so a macro far down the tree can still reach an early enough tap.
+# Each driver stands at the height of its pin, clear of the pin edge. The taps tried
+# are the nearest and the parents of the two nearest, within reach, so a macro far
+# down the tree can still reach an early enough tap.
 set macro_cells {}
 set macro_search [dict create]
+set hang_driver [dict create]
 set reach [expr {$macro_clock_tap_reach * $dbu}]
 set fastest [lindex $macro_clock_delay_cells 0]
-dict for {inst iterms} $macro_pins {
+dict for {gate iterm} $macro_pins {
+    set inst [$iterm getInst]
     set box [$inst getBBox]
-    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-    set gap [expr {round($macro_clock_buffer_gap * $dbu)}]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set clearance [expr {round($macro_clock_pin_clearance * $dbu)}]
     if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-        set x [expr {[$box xMin] - $gap}]
+        set x [expr {[$box xMin] - $clearance}]
         set side -1
     } else {
-        set x [expr {[$box xMax] + $gap}]
+        set x [expr {[$box xMax] + $clearance}]
         set side 1
     }
     set ranked {}
@@ -219,39 +287,56 @@ dict for {inst iterms} $macro_pins {
     }
 
     # Insert the driver and the delay cells
-    foreach iterm $iterms {
-        $iterm connect [lindex $nearest 0]
-    }
-    set name [string map {/ _ [ _ ] _ . _} [plain_name $inst]]
+    set name [string map {/ _ [ _ ] _ . _} [plain_name $inst]]_[[$iterm getMTerm] getName]
     set location [list [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}]]
-    set load_pins [lmap iterm $iterms {sta::db_to_sta_pin $iterm}]
-    set chain [sta::sta_to_db_inst [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load_pins \
+    set chain [sta::sta_to_db_inst [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [sta::db_to_sta_pin $iterm] \
         -buffer_name ${name}_clock -net_name ${name}_clock -location $location]]
-    foreach stage {1 2} {
+    set stages 1
+    foreach {pattern count} $macro_clock_delay_stages {
+        if {[string match $pattern [plain_name $inst]]} {
+            set stages $count
+            break
+        }
+    }
+    for {set stage 1} {$stage <= $stages} {incr stage} {
         lset location 0 [expr {[lindex $location 0] + $side * $macro_clock_buffer_gap}]
         set load_pins [list [sta::db_to_sta_pin [[lindex $chain 0] findITerm A]]]
         set chain [linsert $chain 0 [sta::sta_to_db_inst [insert_buffer -buffer_cell $fastest -load_pins $load_pins \
             -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay -location $location]]]
     }
     lappend macro_cells {*}$chain
-    set chain [lrange $chain 0 1]
-    set macro_pin [sta::db_to_sta_pin [lindex $iterms 0]]
-    dict set macro_search $inst [list $chain $macro_pin $candidates]
 
-    # Measure the delay cells once
-    if {![info exists cell_delay]} {
+    # Hang the gate at the head
+    [$gate findITerm CLK] connect [lindex $nearest 0]
+    lappend macro_cells $gate
+    dict set hang_driver $gate [lrange [[lindex $chain end] getLocation] 0 1]
+    set chain [linsert [lrange $chain 0 end-1] 0 $gate]
+    hang_macro $chain [lindex $nearest 0] [lmap cell $chain {[$cell getMaster] getName}]
+    set macro_pin [sta::db_to_sta_pin $iterm]
+    dict set macro_search $gate [list $chain $macro_pin $candidates]
+
+    # Measure the gates and delay cells once
+    # Each is timed in the first hang with delay cells against the fastest of its kind.
+    if {![info exists cell_delay] && $stages > 0} {
         set cell_delay [dict create]
-        foreach cell $macro_clock_delay_cells {
-            hang_macro $chain [lindex $nearest 0] [list $cell $fastest]
-            set leads [lrange [measure_lead $macro_pin] 1 end]
-            if {![dict size $cell_delay]} {
-                set fastest_leads $leads
-            }
-            foreach scene $scenes lead $leads fastest_lead $fastest_leads {
-                dict set cell_delay $cell $scene [expr {$fastest_lead - $lead}]
+        set fastest_gate [lindex $macro_clock_gate_cells 0]
+        foreach {kind cells} [list gate $macro_clock_gate_cells delay $macro_clock_delay_cells] {
+            foreach cell $cells {
+                if {$kind eq "gate"} {
+                    hang_macro $chain [lindex $nearest 0] [list $cell {*}[lrepeat $stages $fastest]]
+                } else {
+                    hang_macro $chain [lindex $nearest 0] [list $fastest_gate $cell {*}[lrepeat [expr {$stages - 1}] $fastest]]
+                }
+                set leads [lrange [measure_lead $macro_pin] 1 end]
+                if {$cell eq [lindex $cells 0]} {
+                    set fastest_leads $leads
+                }
+                foreach scene $scenes lead $leads fastest_lead $fastest_leads {
+                    dict set cell_delay $cell $scene [expr {$fastest_lead - $lead}]
+                }
             }
         }
-        puts "delay cells, ps slower than $fastest at SS and FF:"
+        puts "gates and delay cells, ps slower than $fastest_gate and $fastest at SS and FF:"
         dict for {cell delays} $cell_delay {
             puts [format "  %-22s %6.1f %6.1f" $cell {*}[dict values $delays]]
         }
@@ -263,9 +348,9 @@ dict for {inst iterms} $macro_pins {
 # Macros share taps, so every lead is measured again once all hang, and a macro that
 # left the window, less a guard for the repairs and routing to come, is searched again.
 # A search moves the leads of the macros on the same tap, so the rounds go on until
-# one leaves every macro where it was, three at most.
+# one leaves every macro where it was, five at most.
 lassign $macro_clock_lead lead_low lead_high
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     foreach scene $scenes {
         set register_mean($scene) [mean [dict values [pin_arrivals $registers $scene]]]
     }
@@ -275,10 +360,10 @@ for {set round 1} {$round <= 3} {incr round} {
         lassign [measure_lead $macro_pin] cost slow fast
         if {min($slow, $fast) < $lead_low + $macro_clock_lead_guard || max($slow, $fast) > $lead_high - $macro_clock_lead_guard} {
             set before [lmap cell $chain {[$cell getMaster] getName}]
-            lappend before [[[lindex $chain 0] findITerm A] getNet]
+            lappend before [[[lindex $chain 0] findITerm CLK] getNet]
             tune_macro $chain $macro_pin $candidates
             set after [lmap cell $chain {[$cell getMaster] getName}]
-            lappend after [[[lindex $chain 0] findITerm A] getNet]
+            lappend after [[[lindex $chain 0] findITerm CLK] getNet]
             if {$after ne $before} {
                 incr retuned
             }
@@ -294,13 +379,13 @@ for {set round 1} {$round <= 3} {incr round} {
 foreach scene $scenes {
     set register_mean($scene) [mean [dict values [pin_arrivals $registers $scene]]]
 }
-puts [format "%-30s %-20s %-40s %8s %8s" macro tap "delay cells" "lead SS" "lead FF"]
+puts [format "%-36s %-20s %-60s %8s %8s" "macro pin" tap "gate and delay cells" "lead SS" "lead FF"]
 dict for {inst search} $macro_search {
     lassign $search chain macro_pin
     lassign [measure_lead $macro_pin] cost slow fast
-    set tap [[[lindex $chain 0] findITerm A] getNet]
+    set tap [[[lindex $chain 0] findITerm CLK] getNet]
     set cells [lmap cell $chain {[$cell getMaster] getName}]
-    puts [format "%-30s %-20s %-40s %8.1f %8.1f" [plain_name $inst] [$tap getName] $cells $slow $fast]
+    puts [format "%-36s %-20s %-60s %8.1f %8.1f" [get_full_name $macro_pin] [$tap getName] $cells $slow $fast]
 }
 set_dont_touch [lmap cell $macro_cells {sta::db_to_sta_inst $cell}]
 
@@ -311,13 +396,18 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Restitch the scan chains
+# The chains were cut at placement, before the tree existed. Each is ordered again by
+# its flops' clock arrivals, so that no shift hop needs hold padding, before any repair.
+restitch_scan_chains
+
 # Hold back room on the accumulate
 set accumulate_clock_pins [get_pins -hierarchical u_psum/*/u_macro/wclk]
 set_clock_uncertainty -setup [expr {$setup_uncertainty + $accumulate_margin}] $accumulate_clock_pins
 
 # Repair setup and hold
 # Both corners are loaded, so hold is repaired at SS and FF together.
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
@@ -341,5 +431,12 @@ report_clock_skew -corner fast
 report_corner_timing "clock tree"
 report_checks -path_delay max -corner slow -fields {capacitance slew fanout} > $layout_dir/7_clock_tree_worst.rpt
 report_checks -path_delay min -corner fast -fields {capacitance slew fanout} >> $layout_dir/7_clock_tree_worst.rpt
+
+# Report the SRAM gate enables
+# Each gate's clock leads its macro's pin by the hang, so the enables have that much
+# less time than they had at the macros.
+set gate_enables [lmap gate [dict keys $macro_pins] {sta::db_to_sta_pin [$gate findITerm ENA]}]
+report_checks -path_delay max -corner slow -to $gate_enables -format end -group_path_count [llength $gate_enables]
+report_checks -path_delay max -corner slow -to $gate_enables -fields {capacitance slew fanout} >> $layout_dir/7_clock_tree_worst.rpt
 
 write_stage 7_clock_tree

@@ -17,7 +17,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair setup
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement

@@ -22,7 +22,7 @@ report_corner_timing "global route"
 set accumulate_clock_pins [get_pins -hierarchical u_psum/*/u_macro/wclk]
 set_clock_uncertainty -setup [expr {$setup_uncertainty + $accumulate_margin}] $accumulate_clock_pins
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells

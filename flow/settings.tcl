@@ -100,21 +100,37 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 20
 set scan_enable_port scan_en
 set port_buffer BUFx4f_ASAP7_75t_R
-# Each SRAM hangs on the register tree through a driver and two delay cells of its own,
-# and its clock arrives this many ps (least, most) ahead of the mean register arrival at
-# every corner. The taps tried are the nearest twelve and the parents of the nearest
-# two, within 100 um, and the first delay cell listed is the fastest. The hold delay
-# cells come last: a macro beside the clock root needs their delay on its early taps.
+# Each SRAM clock pin has a clock gate of its own, which hangs on the register tree and
+# drives the pin through delay cells and a driver. The pin's clock arrives this many ps
+# (least, most) ahead of the mean register arrival at every corner. The taps tried are
+# the nearest twelve and the parents of the nearest two, within 160 um, and the first
+# delay cell listed is the fastest. The driver keeps 3 um clear of the pin edge, where
+# the macro's signal pins need the channel's tracks.
+# Delay cells by macro: the gate adds about one cell's delay, so one delay cell serves
+# the macros in the middle of the wall. The partial-sum and output macros at its east
+# end are reached only from the tree's first leaf, and even one delay cell leaves them
+# late, so their gates drive the drivers directly. The depthwise tables stand beside
+# the clock root and need a long hang from that leaf. Slow cells give that delay
+# mostly at SS, which leaves the lead 20 ps lower at SS than at FF, so they get three
+# delay cells that can be fast ones. The hold delay cells come last: a macro beside
+# the clock root needs their delay on its early taps.
 set macro_clock_pin_names {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_clock_buffer_gap 1.5
+set macro_clock_delay_stages {u_dw_tables/* 3 u_psum/* 0 u_obuf/* 0 * 1}
+set macro_clock_pin_clearance 3.0
 set macro_clock_tap_count 12
-set macro_clock_tap_reach 100
+set macro_clock_tap_reach 160
 # Price of the wire to a tap, in ps of lead error per um, so that near taps win a tie.
 set macro_clock_wire_price 0.05
 set macro_clock_delay_cells {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+# Gates by drive and threshold flavour, the fastest first. The strong ones drive the
+# wire of a hang that has no delay cell.
+set macro_clock_gate_cells {ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_R}
 set macro_clock_lead {20 40}
 set macro_clock_lead_guard 4
+# After routing, a hang whose lead is this close to the window's edge is trimmed.
+set macro_clock_trim_guard 3
 # Registers at ports stay within this many ps of the mean arrival, the tighter of the
 # two bounds that sign-off gives (5% of 943 ps is 47 ps). The resets and the scan enable
 # have no port budget, so their registers are not counted.
@@ -126,6 +142,15 @@ set clock_slew_limit 60
 # Repair after the tree
 # Hold is repaired at both corners with this much in hand, in ps.
 set hold_margin 10
+# The scan chains are restitched once the tree stands, and each shift hop keeps this
+# much hold slack in ps beyond the repair's margin. It is counted after the clock
+# pessimism below the last clock driver that the two flops share is charged a second
+# time. The arrivals move by several ps between the placement estimate and the routed
+# wires, so a hop with less is taken only where none else fits.
+set scan_restitch_guard 5
+# Setup is repaired with this much in hand, in ps, so that sign-off keeps 25 ps at SS
+# for a later change. Without it the same flow ended 25 to 37 ps above zero.
+set setup_margin 15
 # The delay cells pad a port register's hold with fewer and smaller cells than buffers.
 # They fall under the bar on fractional drives, so hold repair lifts it for them.
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

@@ -19,3 +19,9 @@ model = ["sim/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+# Power of the frozen block with the SRAM clocks gated, at most 110 mW, where the same
+# limits give release 1.0 143.8 mW
+[[goal]]
+figure = "power_mw"
+max = 110

@@ -21,6 +21,7 @@ module npu_sram_tb;
 
   npu_sram_sp_256x64 u_narrow (
     .clk          (clk),
+    .scan_en      (1'b0),
     .enable       (enable),
     .write_enable (write_enable),
     .addr         (addr),
@@ -30,6 +31,7 @@ module npu_sram_tb;
 
   npu_sram_sp_256x128 u_wide (
     .clk          (clk),
+    .scan_en      (1'b0),
     .enable       (enable),
     .write_enable (write_enable),
     .addr         (addr),
@@ -39,6 +41,7 @@ module npu_sram_tb;
 
   npu_sram_2p_128x64 u_file (
     .clk          (clk),
+    .scan_en      (1'b0),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .write_enable (file_write_enable),
