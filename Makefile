@@ -328,8 +328,12 @@ routed-picture: $(LAYOUT_DIR)/final.def
 # sign-off command. Use make -k to have it run when an own check fails.
 signoff: signoff-frozen signoff-eco
 
+# SIGNOFF_FLAGS passes options to both sign-off runs, such as --record to write their
+# figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-frozen: $(LAYOUT_DIR)/final.gds $(CLOCK_REPORT) $(RESET_BOUND_REPORT) $(HOLD_REPORT) check-floorplan own-checks
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # Own checks of the routed layout
 # The scan shift and reset runs take the routed netlist, and equivalence proves it.
@@ -535,7 +539,7 @@ eco-picture: $(ECO_LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.def
 # The ECO starts from the frozen block's routed database, and its sign-off runs after
 # the frozen block's, one at a time.
 signoff-eco: $(ECO_LAYOUT_DIR)/final.gds check-floorplan-eco check-eco-macros-fails eco-own-checks
-	signoff run $(ECO_SIGNOFF_CONFIG)
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 .PHONY: eco-synth eco-layout eco-gds check-floorplan-eco check-eco-macros-fails eco-own-checks eco-picture
 eco-synth: $(ECO_NETLIST)
