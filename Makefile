@@ -298,7 +298,7 @@ ECO_SIGNOFF_CONFIG := signoff/pisolite_npu_eco.toml
 eco-function: eco-unit-test eco-tests-fail-frozen
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_eco_function
 
-ci: model-test unit-test signoff-function ci-flow check-floorplan-fails check-utilization-fails signoff-early eco-function
+ci: model-test unit-test unit-gate-fails signoff-function ci-flow check-floorplan-fails check-utilization-fails signoff-early eco-function
 
 # Layout picture
 # Cells are drawn only from 0.25 um a pixel down, and their outlines fill the image with
