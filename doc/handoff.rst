@@ -14,9 +14,30 @@ and names the missing file. The commands for the layout tool are described in
 
 Each version's views come from its own routed database: the frozen block's
 from ``build/layout``, the ECO's from ``build/eco/layout``, both signed off
-in run 09. The two differ only inside the block. Pins, pin order, outline
+in run 10. The two differ only inside the block. Pins, pin order, outline
 and obstructions are the same, which ``make views`` checks by comparing the
 two abstracts, and the port budgets are the same.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 gates every SRAM clock by its macro's enable and orders each scan
+chain again once the clock tree stands. Nothing that the chip top sees has
+moved from release 1.0 (commit ``e30ca8d``). The outline, every pin with its
+layer, place and order, every macro's place and orientation, the
+obstructions and the port budgets of both modes are those of 1.0, and ``make
+compare-release`` checks both versions against a reference taken from the
+1.0 build (``tests/cases/release_1_0``).
+
+What changes for you:
+
+* The timing models are new, because the layout inside the block is new.
+  Use the models of 1.1 with its GDS and netlist, never the 1.0 models.
+* Each scan chain holds the same flip-flops as before, with the same length
+  and the same scan ports, but in another order. Test patterns must be
+  generated again from the 1.1 netlist.
+* Power is lower. The partial-sum macros still take most of it (see the run
+  record).
 
 Views
 -----
@@ -104,9 +125,10 @@ and ``max_clock_tree_path``). Time the top with propagated clocks. With
 ideal clocks the timer takes the insertion delay back out of each arc, and
 the clock-to-output times then come out 174 to 225 ps short at SS.
 
-The following figures are taken from the frozen block's models of run 09
-(``make views``), at zero input slew with a 4 fF load on the outputs and
-propagated clocks. The scan rows come from the shift models of the same
+The following figures are taken from the frozen block's models of release
+1.0 (run 09, ``make views``), at zero input slew with a 4 fF load on the
+outputs and propagated clocks. The frozen block's models of 1.1 were written
+and checked in run 10, but their arcs are not tabulated here. The scan rows come from the shift models of the same
 layout. Setup and hold are given at the block's clock pin. Setup is negative
 because the insertion delay is longer than the input paths. The ECO's models
 give the same arcs to within 0.5 ps.

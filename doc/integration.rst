@@ -134,9 +134,15 @@ Power
 
 The block's supply pins are its M9 straps, ``VDD`` and ``VSS``. The chip grid
 connects to them on M9. The static IR drop inside the block is at most 3%
-of the supply on each rail with 4 mW counted in every SRAM macro, and the
-chip's own drop comes on top of that. Signals use M1 to M7, and M8 and M9 are
-left to the chip grid.
+of the supply on each rail with 4 mW counted in every SRAM macro beyond its
+view's own power, and the chip's own drop comes on top of that. Signals use
+M1 to M7, and M8 and M9 are left to the chip grid.
+
+Every SRAM clock is gated by its macro's enable, so an idle macro draws only
+its leakage and the 4 mW that the budget adds. The partial-sum macros, whose
+read and write ports are busy in about half the cycles of a layer, take
+most of the macros' own power. The scan enable holds every gate open, so in
+shift mode each macro is clocked in every cycle, with its enables low.
 
 Frozen block and ECO
 --------------------
