@@ -249,7 +249,36 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+
+# Keep the new cells off the macro pin edges
+# The register files' pins are entered along M4 from the channel, and the new cells
+# bunch against the partial-sum pin edges, where the router then runs out of tracks.
+# A strip of this width in um outside every pin edge is closed to them while they are
+# legalized, and opened again before the placement is checked.
+set eco_pin_edge_clearance 1.0
+proc close_pin_edges {} {
+    global block dbu eco_pin_edge_clearance
+    set strips {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set pin_x [lindex [[lindex [$inst getITerms] 0] getAvgXY] 1]
+        set width [expr {round($eco_pin_edge_clearance * $dbu)}]
+        if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+            lappend strips [odb::dbBlockage_create $block [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]]
+        } else {
+            lappend strips [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]]
+        }
+    }
+    return $strips
+}
+set edge_strips [close_pin_edges]
 detailed_placement
+foreach strip $edge_strips {
+    odb::dbBlockage_destroy $strip
+}
 global_connect
 check_placement
 count_moved "placed"
@@ -289,7 +318,11 @@ repair_missed_hold $eco_hold_margin
 set_dont_use $hold_delay_cells
 unset_dont_touch $frozen_cells
 count_moved "hold repaired"
+set edge_strips [close_pin_edges]
 detailed_placement
+foreach strip $edge_strips {
+    odb::dbBlockage_destroy $strip
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -14,10 +14,13 @@ set block [ord::get_db_block]
 set accumulate_ends {u_psum/*/u_macro/wdata_in* u_output/sum_in*/D}
 
 # Route the nets in detail
+# The route stops after two optimization iterations. From the third on, the router
+# reroutes frozen wires along the partial-sum pin edges as well, and there the
+# violations grew from about 100 to 300 and more and never closed.
 lassign [split $signal_layers -] bottom_layer top_layer
 set keepouts [add_macro_pin_via_keepouts $block $macro_pin_via_keepout]
 detailed_route -output_drc $layout_dir/eco_route_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1 -droute_end_iter 2
 foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
 }
