@@ -309,9 +309,8 @@ changes through the design before the runs showed five faults.
      - The model arms at the first write that comes eight clock periods or
        more after the one before it, measured in time, and a run that asks
        for a preset and never takes it fails
-     - ECO bench on the gated RTL (run 10). ``make eco-saturate-sim`` ran
-       on release 1.0's routed ECO netlist only, because the ECO of 1.1 did
-       not route
+     - ECO bench on the gated RTL and ``make eco-saturate-sim`` on the
+       routed ECO netlist (run 10)
    * - G2
      - A clock gate that drives a 25 fF SRAM clock pin itself gives a clock
        slew near 200 ps and about 75 ps of delay spread between SS and FF,
@@ -348,5 +347,5 @@ changes through the design before the runs showed five faults.
      - moderate
      - The chain check runs on the final DEF of both versions as well as
        on the placed one
-     - ``make scan-chains-check`` on the placed and final DEFs of the
-       frozen block (run 10). The ECO's final DEF of 1.1 does not exist
+     - ``make scan-chains-check`` on the placed DEF and both final DEFs
+       (run 10)

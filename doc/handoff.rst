@@ -127,8 +127,8 @@ the clock-to-output times then come out 174 to 225 ps short at SS.
 
 The following figures are taken from the frozen block's models of release
 1.0 (run 09, ``make views``), at zero input slew with a 4 fF load on the
-outputs and propagated clocks. The frozen block's models of 1.1 were written
-and checked in run 10, but their arcs are not tabulated here. The scan rows come from the shift models of the same
+outputs and propagated clocks. The models of 1.1 for both versions were
+written and checked in run 10, but their arcs are not tabulated here. The scan rows come from the shift models of the same
 layout. Setup and hold are given at the block's clock pin. Setup is negative
 because the insertion delay is longer than the input paths. The ECO's models
 give the same arcs to within 0.5 ps.
