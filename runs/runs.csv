@@ -8,3 +8,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 07,2026-12-21,62a32c0,clean rebuild and both sign-offs,39.2,0,10.0,0,0,7938,07_clean_rebuild.rst
 08,2026-12-22,981c3fd,mutant proofs,,,,,,,08_mutant_proofs.rst
 09,2026-12-22,e30ca8d,clean rebuild and release runs,37.4,0,5.0,0,0,7969,09_release_1_0.rst
+10,2026-12-22,dc298c2,clean rebuild and release runs,41.0,0,7.2,0,0,7818,10_release_1_1.rst
