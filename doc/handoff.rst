@@ -32,7 +32,11 @@ compare-release`` checks both versions against a reference taken from the
 What changes for you:
 
 * The timing models are new, because the layout inside the block is new.
-  Use the models of 1.1 with its GDS and netlist, never the 1.0 models.
+  Use the models of 1.1 with its GDS and netlist, never the 1.0 models. Their
+  arcs moved by up to 64 ps: at SS the early clock-to-output of
+  ``m_axis_tvalid`` fell from 426.2 to 362.6 ps, and the hold of
+  ``s_axis_tdata[0]`` from 107.4 to 78.5 ps (table below). Time the top's
+  hold again with them.
 * Each scan chain holds the same flip-flops as before, with the same length
   and the same scan ports, but in another order. Test patterns must be
   generated again from the 1.1 netlist.
@@ -113,9 +117,10 @@ hold failures at the chip top. The models are written without driving cells
 because a driver on ``clk`` adds its own delay to every arc. The chip top brings
 its own drivers.
 
-The two sets agree to within 1 ps. The scan flops of the cell library check
-setup and hold on their data and scan inputs whatever the scan enable is, so
-the case analysis on ``scan_en`` removes no arc in either mode. Both sets
+In release 1.0 the two sets agreed to within 1 ps (run 09); that comparison
+was not made again for 1.1. The scan flops of the cell library check setup
+and hold on their data and scan inputs whatever the scan enable is, so the
+case analysis on ``scan_en`` removes no arc in either mode. Both sets
 therefore hold arcs for every data port, and ``shift.sdc`` budgets every such
 port too. The ``minimum_period`` on ``clk`` follows the functional paths in
 both sets, and it is far below the 10 ns shift period.
@@ -123,15 +128,19 @@ both sets, and it is far below the 10 ns shift period.
 The models contain the block's clock insertion delay (``min_clock_tree_path``
 and ``max_clock_tree_path``). Time the top with propagated clocks. With
 ideal clocks the timer takes the insertion delay back out of each arc, and
-the clock-to-output times then come out 174 to 225 ps short at SS.
+the clock-to-output times then come out short by the insertion delay (174
+to 225 ps at SS in release 1.0, run 09).
 
 The following figures are taken from the frozen block's models of release
-1.0 (run 09, ``make views``), at zero input slew with a 4 fF load on the
-outputs and propagated clocks. The models of 1.1 for both versions were
-written and checked in run 10, but their arcs are not tabulated here. The scan rows come from the shift models of the same
-layout. Setup and hold are given at the block's clock pin. Setup is negative
-because the insertion delay is longer than the input paths. The ECO's models
-give the same arcs to within 0.5 ps.
+1.1 (run 10, ``make views`` on the layout of the release run), as the
+view check reports them: zero input slew, a 4 fF load on the outputs and
+propagated clocks. The scan rows come from the shift models of the same
+layout. Setup and hold are given at the block's clock pin; a negative setup
+means that the insertion delay is longer than the input path. The ECO's
+models give the same arcs to within 0.4 ps. Release 1.0's models (run 09)
+differed by up to 64 ps (the early clock-to-output of ``m_axis_tvalid``),
+since the clock tree and the hold buffers changed; the pins and budgets did
+not.
 
 .. list-table::
    :header-rows: 1
@@ -142,49 +151,49 @@ give the same arcs to within 0.5 ps.
      - TT
      - FF
    * - ``s_axis_tdata[0]`` setup to ``clk``
-     - -5.6
-     - -37.9
-     - -53.4
+     - 16.7
+     - -19.3
+     - -37.6
    * - ``s_axis_tdata[0]`` hold to ``clk``
-     - 107.4
-     - 101.5
-     - 102.5
+     - 78.5
+     - 80.6
+     - 88.0
    * - ``m_axis_tvalid`` from ``clk``, late
-     - 560.9
-     - 402.0
-     - 314.0
+     - 576.1
+     - 427.3
+     - 345.6
    * - ``m_axis_tvalid`` from ``clk``, early
-     - 426.2
-     - 314.3
-     - 251.7
+     - 362.6
+     - 268.8
+     - 216.0
    * - ``ring_out_valid`` from ``ring_clk``, late
-     - 538.7
-     - 380.2
-     - 292.9
+     - 588.3
+     - 408.9
+     - 310.7
    * - ``scan_in[0]`` setup to ``clk``
-     - -62.6
-     - -64.0
-     - -68.2
+     - -2.8
+     - -26.1
+     - -42.2
    * - ``scan_in[0]`` hold to ``clk``
-     - 140.6
-     - 121.5
-     - 114.2
+     - 90.1
+     - 88.5
+     - 91.4
    * - ``scan_in[15]`` setup to ``ring_clk``
-     - -18.1
-     - -25.7
-     - -31.8
+     - -2.2
+     - -9.2
+     - -15.4
    * - ``scan_in[15]`` hold to ``ring_clk``
-     - 94.6
-     - 78.1
-     - 72.5
+     - 61.4
+     - 53.3
+     - 51.0
    * - ``scan_out[0]`` from ``clk``, late
-     - 382.9
-     - 284.1
-     - 230.9
+     - 469.5
+     - 335.8
+     - 262.2
    * - ``scan_out[15]`` from ``ring_clk``, late
-     - 409.2
-     - 302.3
-     - 245.2
+     - 471.7
+     - 328.5
+     - 250.4
 
 Note that the models carry the derates of the constraints. In both modes these
 are 5% on every cell, and 10% on the SRAM arcs and checks. If your top applies
