@@ -15,6 +15,14 @@ define run_synthesis
 	test $${PIPESTATUS[0]} -eq 0
 endef
 
+# Spare-cell mapping
+# A cone of a metal-only change, written as assignments, is mapped onto the spare
+# masters alone. No path is timed, so the mapping is built for area.
+define run_spare_mapping
+	gatesyn --top $(1) $$(for lib in $(2); do echo --lib $$lib; done) --threads 1 -o $(3) $(4) > $(basename $(3)).log 2>&1; \
+	status=$$?; tail -n 3 $(basename $(3)).log; test $$status -eq 0
+endef
+
 # Layout: one flow script per stage
 define run_layout
 	mkdir -p $(LAYOUT_DIR)
