@@ -60,9 +60,36 @@ foreach mode {func shift} {
     with_output_to_variable found {
         check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -verbose
     }
-    if {[string trim $found] ne ""} {
-        lappend failures "mode $mode: [string trim $found]"
+    # Drop the spare flops' pins, which are tied low until a metal-only change uses them
+    set kept {}
+    set header ""
+    set items {}
+    set spare_only 0
+    set spare_pins 0
+    foreach line [concat [split $found "\n"] [list "Warning: end"]] {
+        if {[string match Warning:* $line]} {
+            if {[llength $items]} {
+                if {$header ne ""} {
+                    lappend kept $header
+                }
+                lappend kept {*}$items
+            } elseif {$header ne "" && !$spare_only} {
+                lappend kept $header
+            }
+            set header $line
+            set items {}
+            set spare_only 0
+        } elseif {[regexp {^\s*spare_\d+_dff/} $line]} {
+            incr spare_pins
+            set spare_only 1
+        } elseif {[string trim $line] ne ""} {
+            lappend items $line
+        }
     }
+    if {[llength $kept]} {
+        lappend failures "mode $mode: [join $kept "\n"]"
+    }
+    puts "mode $mode: $spare_pins pins of spare flops left unclocked and unconstrained"
 }
 set_mode func
 

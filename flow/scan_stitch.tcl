@@ -160,6 +160,9 @@ foreach item $chains chain [lsearch -all $chains *] {
 }
 close $report
 
+# Add the spare cells
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # Buffer the scan enable and repair
 # The scan enable is under case analysis in the functional constraints, so the repair
 # is told to buffer constant ports too, which gives it its own buffer tree. Output ports

@@ -91,6 +91,30 @@ set scan_chain_count 16
 set ring_scan_chain 15
 set unscanned_cells {u_core_reset_sync/* u_ring_reset_sync/* u_ring_reset_in_core/* u_core_reset_in_ring/*}
 
+# Spare cells
+# One group holds what a small metal-only fix needs: two NAND2, two NOR2, two inverters,
+# an AOI22 and an OAI22 for logic, a buffer to drive a long net, and a flop without scan
+# for a new state bit, in RVT, the block's main flavour. One tie cell holds every input
+# low. Groups stand wherever they leave no flop more than spare_reach um (Manhattan,
+# flop origin to group centre) from one. They are chosen for spare_cover um on the
+# globally placed flops, because legalization and repair still move flops by a few um.
+set spare_group {
+    nand2_0 NAND2x1_ASAP7_75t_R
+    nand2_1 NAND2x1_ASAP7_75t_R
+    nor2_0  NOR2x1_ASAP7_75t_R
+    nor2_1  NOR2x1_ASAP7_75t_R
+    inv_0   INVx1_ASAP7_75t_R
+    inv_1   INVx1_ASAP7_75t_R
+    aoi22   AOI22x1_ASAP7_75t_R
+    oai22   OAI22x1_ASAP7_75t_R
+    buf     BUFx4_ASAP7_75t_R
+    tie     TIELOx1_ASAP7_75t_R
+    dff     DFFHQNx1_ASAP7_75t_R
+}
+set spare_reach 30
+set spare_cover 26
+set spare_grid 2.16
+
 # Clock tree
 # Clock wires are estimated on M5, where the tree is routed. The platform's default of
 # 51 ohm/um is nearly three times M5's 19.

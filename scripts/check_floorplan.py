@@ -9,6 +9,7 @@ import sys
 
 # Fill and decap cells carry no logic, so a routed DEF's figures leave them out
 FILL_PATTERN = re.compile(r"(FILLER|DECAP)")
+SPARE_PATTERN = re.compile(r"spare_\d+_")
 
 SETTINGS_DUMP = r"""
 source [lindex $argv 0]
@@ -234,6 +235,8 @@ def main():
             elif name in synthesized:
                 master = item["master"] if item["master"].startswith("SDF") else synthesized[name]
                 band_planned += sizes[master][0] * sizes[master][1] * dbu * dbu
+            elif SPARE_PATTERN.match(name):
+                band_planned += area
         else:
             channel_cells += area
     core_free = (die_x1 - die_x0) * (core_y1 - core_y0) - macro_area
@@ -249,6 +252,14 @@ def main():
             twin = re.sub(r"^DFFHQNx(\d)_", r"SDFHx\1_", master)
             w, h = sizes[twin if twin in sizes else master]
             started += w * h * dbu * dbu
+        # The spare groups are planned with the logic, at their own size.
+        spare_area = 0.0
+        for name, item in design["components"].items():
+            if SPARE_PATTERN.match(name):
+                w, h = sizes[item["master"]]
+                spare_area += w * h * dbu * dbu
+        started += spare_area
+        print(f"note  spare cells {spare_area / dbu / dbu:.1f} um2, in the starting utilization and the band")
         utilization = started / core_free
         label = "starting utilization"
     else:
@@ -314,15 +325,22 @@ def main():
           f"signals on M1 to M7 (pins on {' '.join(sorted(pin_layers))})")
 
     # Scan flops
+    # Spare flops are tied off and join no chain until a metal-only change uses them.
     unscanned = settings.get("unscanned_cells", [])
     wrong = []
+    spare_flops = 0
     for name, item in design["components"].items():
         if not re.match(r"(DFF|SDF)", item["master"]):
             continue
-        kept = any(fnmatch.fnmatchcase(name, pattern) for pattern in unscanned)
+        if SPARE_PATTERN.match(name):
+            spare_flops += 1
+            kept = True
+        else:
+            kept = any(fnmatch.fnmatchcase(name, pattern) for pattern in unscanned)
         if kept == item["master"].startswith("SDF"):
             wrong.append(name)
-    check(not wrong, f"every flop scanned but the reset synchronizers ({len(wrong)} wrong{': ' + ' '.join(wrong[:3]) if wrong else ''})")
+    check(not wrong, f"every flop scanned but the reset synchronizers and {spare_flops} spare flops "
+          f"({len(wrong)} wrong{': ' + ' '.join(wrong[:3]) if wrong else ''})")
 
     # Scan chains
     chain_count = int(settings["scan_chain_count"][0])
