@@ -180,3 +180,21 @@ table by table, the port arcs of the two versions' timing models differ by
 less than 1 ps (``make views``, run 09), because the ECO's routing moved a
 few wires beside the clock tree and the ports. The models' minimum period
 follows the accumulate, which is inside the block.
+
+Metal-only change
+-----------------
+
+Release 1.2 adds a metal-only change on top of the ECO (sign-off
+configuration ``pisolite_npu_metal``). It makes ``commit_overrun``, bit [3]
+of ``STATUS``, write-one-to-clear, as :doc:`interface` describes under
+Registers. Your software can then clear an overrun with a ring write of
+``STATUS`` with bit [3] at 1, without a ring reset. On the frozen block and
+the ECO the same write is ignored, and only a ring reset clears the bit.
+That reset also returns the staging registers to their defaults and cancels
+a pending commit, so the configuration must be written and committed again
+after it.
+
+Nothing changes for the chip top at the ports, the pins or the port budgets
+and clocks. The change's sign-off configuration holds the ports, pins, pin
+order, outline and clock tree to those of the ECO, and allows no cell to be
+added, removed, moved or resized.

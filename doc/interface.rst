@@ -458,7 +458,8 @@ addressed to this block. A packet addressed to this block takes effect when
 its byte 3 arrives. A byte with ``ring_in_frame`` at 1 always starts a new
 packet, so a packet that is cut short is dropped. A read of an unmapped
 address returns 0, and writes to read-only or unmapped addresses are
-ignored. Writes take effect in the order in which they arrive.
+ignored, except the clearing write of ``commit_overrun`` described under
+Registers. Writes take effect in the order in which they arrive.
 
 Registers
 ~~~~~~~~~
@@ -509,7 +510,7 @@ pending, and never disturb the committed copy.
      - [0]: residual on
    * - 0x10
      - ``STATUS``
-     - ro
+     - ro; [3] w1c in the metal-only change
      - 0
      - [0] busy, [1] stream_error, [2] commit_pending, [3] commit_overrun,
        [4] layer_valid
@@ -543,7 +544,16 @@ tile counts as finished when the output stage has written its last word into
 the output buffer. ``commit_pending`` is 1 from a commit until the core
 acknowledges it at the layer switch. ``commit_overrun`` is set by a commit
 that arrives while one is pending. Such a commit is ignored, and the pending
-one keeps its values. ``commit_overrun`` clears only on a ring reset.
+one keeps its values.
+
+The access of ``commit_overrun`` depends on the version. In the frozen block
+and the late change it is read-only, and only a ring reset clears it. In the
+metal-only change of release 1.2 (sign-off configuration
+``pisolite_npu_metal``) it is write-one-to-clear: a ring write to ``STATUS``
+with data bit [3] at 1 clears it. A write with bit [3] at 0 leaves it as it
+is. The other bits of ``STATUS`` stay read-only, so a write to ``STATUS``
+changes nothing else. A commit that overruns after the clearing write sets
+the bit again. Like every packet, the clearing write is forwarded unchanged.
 
 Status crossing
 ~~~~~~~~~~~~~~~
@@ -570,6 +580,10 @@ Where requests meet
        values until the layer switch takes them
    * - Two commits before the layer switch
      - The second is ignored and sets ``commit_overrun``
+   * - Clearing write of ``commit_overrun`` and a commit (metal-only change)
+     - Never in the same cycle, because packets take effect one at a time,
+       each at its byte 3. The later packet decides, so a commit that
+       overruns after the clearing write sets the bit again
    * - Commit and a running layer
      - The running layer keeps its configuration. The commit waits for the
        layer switch
