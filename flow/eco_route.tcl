@@ -25,6 +25,54 @@ foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
 }
 
+# Clean up the markers that the route leaves
+# Where a route leaves markers, inside macro outlines too, the wires of the signal nets
+# that they name are removed and those nets are routed once more, with the same two
+# iterations. The passes stop after three, or when a pass leaves the same nets marked.
+proc marked_nets {report} {
+    global block
+    set marked [dict create]
+    set markers [open $report]
+    while {[gets $markers line] >= 0} {
+        if {![regexp {srcs: (.*)} $line -> sources]} {
+            continue
+        }
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+                    dict set marked $name $net
+                }
+            }
+        }
+    }
+    close $markers
+    return $marked
+}
+set previous {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    write_route_markers $layout_dir/eco_route_pass$pass.rpt
+    set marked [marked_nets $layout_dir/eco_route_pass$pass.rpt]
+    puts "ECO route: [dict size $marked] nets named by markers before cleanup pass $pass"
+    if {![dict size $marked] || [lsort [dict keys $marked]] eq $previous} {
+        break
+    }
+    set previous [lsort [dict keys $marked]]
+    foreach net [dict values $marked] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "ECO route: routing [$net getName] again"
+    }
+    set keepouts [add_macro_pin_via_keepouts $block $macro_pin_via_keepout]
+    detailed_route -output_drc $layout_dir/eco_cleanup_drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1 -droute_end_iter 2
+    foreach keepout $keepouts {
+        odb::dbObstruction_destroy $keepout
+    }
+}
+
 # Fill the rows and check the route
 filler_placement $filler_cells
 global_connect
