@@ -88,7 +88,7 @@ $(STAMP_DIR)/4_global_place.sum: $(LAYOUT_DIR)/3_scan_swap.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/3_scan_swap.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/global_place.tcl)
 
 $(STAMP_DIR)/5_scan_stitch.sum: $(LAYOUT_DIR)/4_global_place.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/4_global_place.odb $(FUNC_SDC) $(LAYOUT_SETUP) tools/layout_hooks.tcl flow/scan_stitch.tcl)
+	$(call content_stamp,$(LAYOUT_DIR)/4_global_place.odb $(FUNC_SDC) $(LAYOUT_SETUP) tools/layout_hooks.tcl flow/scan_stitch.tcl flow/spare_cells.tcl)
 
 $(STAMP_DIR)/6_detail_place.sum: $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/5_scan_stitch.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/detail_place.tcl)
@@ -182,19 +182,82 @@ clock-report-fails: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
 	done
 	@echo "the clock report rejects a lead window of 45 to 60 ps and a port limit of 0.5 ps"
 
-# Hold buffer report
+# Hold buffer reports
 # The hold buffers by the endpoints they serve, with the slack they give at SS and FF
-# in both modes, on the extracted final layout.
-HOLD_REPORT := $(LAYOUT_DIR)/hold_buffers.rpt
+# in both modes, on the extracted final layout of each version: the frozen block, the
+# late change and the metal-only change. HOLD_BUILD names the build folder whose
+# layouts are read, and HOLD_REPORT_DIR the folder of the reports.
+HOLD_BUILD ?= $(BUILD)
+HOLD_REPORT_DIR ?= $(BUILD)/hold_buffers
+HOLD_REPORT := $(HOLD_REPORT_DIR)/frozen.rpt
+HOLD_REPORTS := $(HOLD_REPORT) $(HOLD_REPORT_DIR)/eco.rpt $(HOLD_REPORT_DIR)/metal.rpt
 
-$(HOLD_REPORT): $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef scripts/hold_buffers.tcl $(FUNC_SDC) $(SHIFT_SDC)
-	REPORT_STAGE=$(LAYOUT_DIR)/final.odb REPORT_SPEF=$(LAYOUT_DIR)/final.spef \
-	$(call run_script,scripts/hold_buffers.tcl,hold_buffers); \
-	status=$$?; grep -Ev '^(\[|read |generated-by)' $(LAYOUT_DIR)/hold_buffers.log > $@.new; \
+.PHONY: hold-report-frozen hold-report-eco hold-report-metal hold-report-fails
+
+$(HOLD_REPORT): $(HOLD_BUILD)/layout/final.def $(HOLD_BUILD)/layout/final.spef
+$(HOLD_REPORT_DIR)/eco.rpt: $(HOLD_BUILD)/eco/layout/final.def $(HOLD_BUILD)/eco/layout/final.spef
+$(HOLD_REPORT_DIR)/metal.rpt: $(HOLD_BUILD)/metal/layout/final.def $(HOLD_BUILD)/metal/layout/final.spef
+
+$(HOLD_REPORTS): private LAYOUT_DIR := $(HOLD_REPORT_DIR)
+$(HOLD_REPORTS): scripts/hold_buffers.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(HOLD_REPORT_DIR)
+	@echo "hold report of $(filter %.def,$^)"
+	REPORT_DEF=$(filter %.def,$^) REPORT_SPEF=$(filter %.spef,$^) \
+	$(call run_script,scripts/hold_buffers.tcl,$(basename $(@F))); \
+	status=$$?; grep -Ev '^(\[|read |generated-by)' $(basename $@).log > $@.new; \
 	cat $@.new; test $$status -eq 0
 	mv $@.new $@
 
-hold-report: $(HOLD_REPORT)
+# Compare the hold buffers of report $(1) with those of report $(2)
+# Both the count and the area must be equal. Check $(3) fails on a report without them.
+define same_hold_buffers
+count=$$(sed -n 's/^\([0-9]*\) hold buffers, \([0-9.]*\) um2$$/\1 buffers, \2 um2/p' $(1)); \
+reference=$$(sed -n 's/^\([0-9]*\) hold buffers, \([0-9.]*\) um2$$/\1 buffers, \2 um2/p' $(2)); \
+if [ -z "$$count" ] || [ -z "$$reference" ]; then \
+    echo "FAIL  $(3): no hold buffer count in $(1) or $(2)"; exit 1; \
+elif [ "$$count" != "$$reference" ]; then \
+    echo "FAIL  $(3): $$count, against $$reference in $(2)"; exit 1; \
+fi; \
+echo "PASS  $(3): $$count, as in $(2)"
+endef
+
+hold-report-frozen: $(HOLD_REPORT)
+
+hold-report-eco: $(HOLD_REPORT_DIR)/eco.rpt
+
+# The metal-only change adds no cell, so it keeps every hold buffer of the late change.
+hold-report-metal: $(HOLD_REPORT_DIR)/metal.rpt $(HOLD_REPORT_DIR)/eco.rpt
+	@$(call same_hold_buffers,$<,$(HOLD_REPORT_DIR)/eco.rpt,metal hold buffers)
+
+hold-report: hold-report-frozen hold-report-eco hold-report-metal
+	@for version in frozen eco metal; do \
+	    echo "$$version: $$(head -n 1 $(HOLD_REPORT_DIR)/$$version.rpt)"; \
+	done
+
+# Show the comparison failing on a layout that lost a hold buffer
+# The first hold buffer of the late change's DEF and SPEF is renamed out of the hold*
+# names, so that the copy counts one buffer fewer than the late change.
+HOLD_RENAMED_DIR := $(HOLD_REPORT_DIR)/renamed_buffer
+
+hold-report-fails: private LAYOUT_DIR := $(HOLD_RENAMED_DIR)
+hold-report-fails: $(HOLD_BUILD)/eco/layout/final.def $(HOLD_BUILD)/eco/layout/final.spef $(HOLD_REPORT_DIR)/eco.rpt
+	mkdir -p $(HOLD_RENAMED_DIR)
+	name=$$(sed -n -E 's/^ *- (hold[A-Za-z0-9_]*) .*/\1/p; T; q' $<); \
+	test -n "$$name" || { echo "no hold buffer in $<"; exit 1; }; \
+	echo "renaming $$name to renamed_$$name"; \
+	sed -E "s/\b$$name\b/renamed_$$name/g" $< > $(HOLD_RENAMED_DIR)/final.def; \
+	sed -E "s/\b$$name\b/renamed_$$name/g" $(word 2,$^) > $(HOLD_RENAMED_DIR)/final.spef
+	REPORT_DEF=$(HOLD_RENAMED_DIR)/final.def REPORT_SPEF=$(HOLD_RENAMED_DIR)/final.spef \
+	$(call run_script,scripts/hold_buffers.tcl,renamed); \
+	status=$$?; grep -Ev '^(\[|read |generated-by)' $(HOLD_RENAMED_DIR)/renamed.log > $(HOLD_RENAMED_DIR)/renamed.rpt; \
+	head -n 1 $(HOLD_RENAMED_DIR)/renamed.rpt; test $$status -eq 0
+	($(call same_hold_buffers,$(HOLD_RENAMED_DIR)/renamed.rpt,$(HOLD_REPORT_DIR)/eco.rpt,renamed copy)) \
+	    > $(HOLD_RENAMED_DIR)/compare.log; \
+	status=$$?; cat $(HOLD_RENAMED_DIR)/compare.log; \
+	test $$status -eq 1 || { echo "the comparison ended with $$status, not 1"; exit 1; }
+	count=$$(sed -n 's/^\([0-9]*\) hold buffers.*/\1/p' $(HOLD_REPORT_DIR)/eco.rpt); \
+	grep -Eq "^FAIL  renamed copy: $$((count - 1)) buffers, .* against $$count buffers, " $(HOLD_RENAMED_DIR)/compare.log
+	@echo "the comparison rejects a copy of the late change with one hold buffer renamed"
 
 # Reset bound
 # Every endpoint that the reset pins reach must lie under their max-delay bound, in both
@@ -298,7 +361,7 @@ ECO_SIGNOFF_CONFIG := signoff/pisolite_npu_eco.toml
 eco-function: eco-unit-test eco-tests-fail-frozen
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_eco_function
 
-ci: model-test unit-test unit-gate-fails signoff-function ci-flow check-floorplan-fails check-utilization-fails signoff-early eco-function
+ci: model-test unit-test unit-gate-fails signoff-function ci-flow check-floorplan-fails check-utilization-fails signoff-early eco-function metal-function
 
 # Layout picture
 # Cells are drawn only from 0.25 um a pixel down, and their outlines fill the image with
@@ -326,7 +389,7 @@ routed-picture: $(LAYOUT_DIR)/final.def
 # Sign-off
 # Everything is built from the RTL to the GDS, and the own checks run, before the
 # sign-off command. Use make -k to have it run when an own check fails.
-signoff: signoff-frozen signoff-eco
+signoff: signoff-frozen signoff-eco signoff-metal
 
 # SIGNOFF_FLAGS passes options to both sign-off runs, such as --record to write their
 # figures to runs/signoff.csv.
@@ -421,6 +484,8 @@ include views.mk
 
 # Late change
 include eco.mk
+include metal.mk
+include spares.mk
 
 # ECO synthesis
 # The patched RTL is synthesized as the frozen block was, keeping the partial sums
@@ -545,6 +610,132 @@ signoff-eco: $(ECO_LAYOUT_DIR)/final.gds check-floorplan-eco check-eco-macros-fa
 eco-synth: $(ECO_NETLIST)
 eco-layout: $(ECO_LAYOUT_DIR)/final.odb
 eco-gds: $(ECO_LAYOUT_DIR)/final.gds
+# Metal-only change
+# The patched RTL is synthesized as the late change's was. The new next state of
+# commit_overrun is taken from it as a cone back to the registers, mapped onto the
+# spare masters alone, and connected to free spares on the late change's routed
+# database. Only the nets that the change touches are routed, with every other net
+# held, and their routes are spliced into the late change's DEF.
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_NETLIST := $(METAL_SYNTH_DIR)/$(DESIGN_TOP).v
+METAL_RTL_FILES = $(addprefix $(METAL_SRC)/,$(RTL_FILES))
+METAL_LAYOUT_DIR := $(METAL_DIR)/layout
+METAL_MAP_DIR := $(METAL_DIR)/spare_map
+METAL_CONE := $(METAL_DIR)/cone.txt
+METAL_END := u_ring/commit_overrun\$$.*/D
+SPARE_MASTERS := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
+    OAI22x1_ASAP7_75t_R BUFx4_ASAP7_75t_R
+METAL_LAYERS := M2-M5
+METAL_METALS := M2 M3 M4 M5
+METAL_VIAS := VIA12 VIA23 VIA34 VIA45
+
+$(STAMP_DIR)/metal_synth.sum: $(METAL_SRC)/design.json FORCE
+	$(call content_stamp,$(METAL_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS))
+
+$(METAL_NETLIST): private SYNTH_DIR := $(METAL_SYNTH_DIR)
+$(METAL_NETLIST): private RTL_FILES := $(METAL_RTL_FILES)
+$(METAL_NETLIST): private export SYNTH_KEEP_NETS := u_psum/sum[*]
+$(METAL_NETLIST): $(STAMP_DIR)/metal_synth.sum
+	$(run_synthesis)
+	python3 scripts/cell_count.py $@ $(SLOW_LIBS) | tee $(METAL_SYNTH_DIR)/cell_count.rpt
+
+# Cone of the changed register
+$(METAL_CONE): $(METAL_NETLIST) scripts/eco_cone.py
+	python3 scripts/eco_cone.py --netlist $< --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --keep '(?!)' --ends '$(METAL_END)' --out $@
+
+# Map the cone onto the spare masters
+$(METAL_MAP_DIR)/table.txt: $(METAL_CONE) scripts/spare_map.py tools/tools.mk
+	mkdir -p $(METAL_MAP_DIR)
+	python3 scripts/spare_map.py module --cone $< --lib $(SLOW_LIBS) --spares $(SPARE_MASTERS) \
+	    --lib-dir $(METAL_MAP_DIR)/libs --out $(METAL_MAP_DIR)/cone.v
+	$(call run_spare_mapping,metal_cone,$(METAL_MAP_DIR)/libs/*.lib,$(METAL_MAP_DIR)/mapped.v,$(METAL_MAP_DIR)/cone.v)
+	python3 scripts/spare_map.py table --cone $< --netlist $(METAL_MAP_DIR)/mapped.v \
+	    --lef $(TECH_LEF) $(CELL_LEFS) --spares $(SPARE_MASTERS) --out $@
+
+# Connect the spares
+$(STAMP_DIR)/metal_connected.sum: $(METAL_MAP_DIR)/table.txt $(ECO_LAYOUT_DIR)/final.def FORCE
+	$(call content_stamp,$(METAL_MAP_DIR)/table.txt $(ECO_LAYOUT_DIR)/final.def $(LAYOUT_SETUP) flow/metal_eco.tcl)
+
+$(METAL_LAYOUT_DIR)/metal_connected.def: private LAYOUT_DIR := $(METAL_LAYOUT_DIR)
+$(METAL_LAYOUT_DIR)/metal_connected.def: private export METAL_START := $(ECO_LAYOUT_DIR)/final.odb
+$(METAL_LAYOUT_DIR)/metal_connected.def: private export METAL_TABLE := $(METAL_MAP_DIR)/table.txt
+$(METAL_LAYOUT_DIR)/metal_connected.def: $(STAMP_DIR)/metal_connected.sum
+	$(call run_layout,metal_eco)
+
+# Route the touched nets with every other net held
+$(METAL_LAYOUT_DIR)/metal_routed.def: private LAYOUT_DIR := $(METAL_LAYOUT_DIR)
+$(METAL_LAYOUT_DIR)/metal_routed.def: private export HELD_ROUTE_DEF := $(METAL_LAYOUT_DIR)/metal_connected.def
+$(METAL_LAYOUT_DIR)/metal_routed.def: private export HELD_ROUTE_CHANGES := $(METAL_LAYOUT_DIR)/metal_changes.txt
+$(METAL_LAYOUT_DIR)/metal_routed.def: private export HELD_ROUTE_LABEL := metal
+$(METAL_LAYOUT_DIR)/metal_routed.def: private export HELD_ROUTE_LAYERS := $(METAL_LAYERS)
+$(METAL_LAYOUT_DIR)/metal_routed.def: $(METAL_LAYOUT_DIR)/metal_connected.def flow/held_route.tcl flow/macro_pins.tcl
+	$(call run_layout,held_route)
+
+# Splice the routes into the connected DEF
+$(METAL_LAYOUT_DIR)/final.def: $(METAL_LAYOUT_DIR)/metal_routed.def scripts/route_splice.py
+	python3 scripts/route_splice.py --connected $(METAL_LAYOUT_DIR)/metal_connected.def --routed $< \
+	    --changes $(METAL_LAYOUT_DIR)/metal_changes.txt --metals $(METAL_METALS) --vias $(METAL_VIAS) --out $@
+
+$(METAL_LAYOUT_DIR)/final.odb $(METAL_LAYOUT_DIR)/final.spef: private LAYOUT_DIR := $(METAL_LAYOUT_DIR)
+$(METAL_LAYOUT_DIR)/final.odb: $(METAL_LAYOUT_DIR)/final.def flow/metal_finish.tcl
+	$(call run_layout,metal_finish)
+
+$(METAL_LAYOUT_DIR)/final.spef: $(METAL_LAYOUT_DIR)/final.odb
+	test -s $@ && touch $@
+
+$(METAL_LAYOUT_DIR)/final.gds: $(METAL_LAYOUT_DIR)/final.def scripts/merge_gds.py
+	$(merge_gds)
+
+$(METAL_LAYOUT_DIR)/final.v: private LAYOUT_DIR := $(METAL_LAYOUT_DIR)
+$(METAL_LAYOUT_DIR)/final.v: $(METAL_LAYOUT_DIR)/final.odb flow/write_netlist.tcl
+	$(call run_script,flow/write_netlist.tcl,write_netlist)
+
+# Own checks of the metal-only change
+$(METAL_DIR)/equivalence/passed: private EQUIV_DIR := $(METAL_DIR)/equivalence
+$(METAL_DIR)/equivalence/passed: private SYNTH_DIR := $(METAL_SYNTH_DIR)
+$(METAL_DIR)/equivalence/passed: private RTL_FILES := $(METAL_RTL_FILES)
+$(METAL_DIR)/equivalence/passed: $(METAL_LAYOUT_DIR)/final.v $(METAL_NETLIST)
+	$(call run_equivalence,$<)
+	touch $@
+
+check-floorplan-metal: $(METAL_LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.def
+	python3 scripts/check_floorplan.py --def $(METAL_LAYOUT_DIR)/final.def --settings flow/settings.tcl \
+	    --netlist $(METAL_NETLIST) --frozen $(LAYOUT_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# Metal1 under the new vias
+# Every new VIA12 must keep its Metal1 cover inside a pin of its own net, so that the
+# Metal1 mask is that of the late change. The planted case moves the first new via of
+# the metal-only change's output net 0.054 um along Metal2, off its pin.
+VIA_COVER_CHECK = python3 scripts/check_via_covers.py --start $(ECO_LAYOUT_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS)
+
+check-via-covers: $(METAL_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def
+	$(VIA_COVER_CHECK) --def $<
+
+check-via-covers-fails: $(METAL_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    entry = re.search(r"^    - metal_cone_out .*?;\n", text, re.M | re.S); \
+	    moved = re.sub(r"(M1 \( )(\d+)( \d+ \) VIA12)", lambda match: match.group(1) + str(int(match.group(2)) + 54) + match.group(3), entry.group(0), count=1); \
+	    assert moved != entry.group(0), "no VIA12 on metal_cone_out"; \
+	    open(sys.argv[2], "w").write(text[:entry.start()] + moved + text[entry.end():])' \
+	    $< $(METAL_LAYOUT_DIR)/moved_via.def
+	$(VIA_COVER_CHECK) --def $(METAL_LAYOUT_DIR)/moved_via.def > $(METAL_LAYOUT_DIR)/moved_via.rpt; \
+	status=$$?; cat $(METAL_LAYOUT_DIR)/moved_via.rpt; test $$status -eq 1
+	grep -Eq '^FAIL  every new VIA12 has its M1 cover inside a pin of its net.*1 outside: metal_cone_out at ' \
+	    $(METAL_LAYOUT_DIR)/moved_via.rpt
+	rm -f $(METAL_LAYOUT_DIR)/moved_via.def
+	@echo "the via cover check rejects a new via moved off its pin"
+
+# Metal-only change sign-off
+signoff-metal: $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.spef check-floorplan-metal $(METAL_DIR)/equivalence/passed \
+    hold-report check-spares check-spares-fails check-via-covers check-via-covers-fails
+	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+.PHONY: metal-synth metal-layout metal-gds check-floorplan-metal signoff-metal check-via-covers check-via-covers-fails
+metal-synth: $(METAL_NETLIST)
+metal-layout: $(METAL_LAYOUT_DIR)/final.odb
+metal-gds: $(METAL_LAYOUT_DIR)/final.gds
+
 include release.mk
 include tests/unit_fails.mk
 include tests/scan/scan_checks.mk

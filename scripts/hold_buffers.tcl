@@ -3,12 +3,13 @@
 set script_dir [file dirname [info script]]
 source [file join $script_dir .. flow settings.tcl]
 
-set stage $::env(REPORT_STAGE)
+set def $::env(REPORT_DEF)
 set spef $::env(REPORT_SPEF)
 set scenes {slow fast}
 set scene_names {slow SS fast FF}
 
 # Read the routed layout at SS and FF
+# Each version is read from its final DEF, the file that sign-off reads.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
@@ -19,7 +20,7 @@ foreach scene $scenes libs [list $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
         read_liberty -corner $scene $lib
     }
 }
-read_db $stage
+read_def $def
 foreach scene $scenes {
     read_spef -corner $scene $spef
 }

@@ -61,3 +61,13 @@ top = "pisolite_npu_tb"
 files = ["build/metal/src/tb/pisolite_npu_tb.sv"]
 plusargs = ["+test=clear_overrun"]
 timescale = "1ns/1ps"
+
+# Nets rerouted: exactly those that the change connects or disconnects, 28 routed
+# again (the new nets, the tie nets of the used spares and the register's old input)
+# and 20 register nets that gain a branch. flow/metal_eco.tcl lists them in
+# build/metal/layout/metal_changes.txt.
+[[goal]]
+figure = "metal_nets_rerouted"
+value = "nets_rerouted"
+min = 48
+max = 48
