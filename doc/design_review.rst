@@ -349,3 +349,76 @@ changes through the design before the runs showed five faults.
        on the placed one
      - ``make scan-chains-check`` on the placed DEF and both final DEFs
        (run 10)
+
+Release 1.2
+-----------
+
+Release 1.2 designs spare-cell groups into the frozen block, makes the late
+change again on that layout, and makes ``commit_overrun`` write-one-to-clear
+as a metal-only change on the late change's routed database. Working the
+changes through the make rules, the router's incremental mode and the spare
+groups before the runs showed five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - With the metal-only change's patches beside the late change's in
+       ``eco/``, the one patched copy would hold the clearing logic, while
+       the late change's layout, built from the accumulate cone alone,
+       would not, so its RTL and layout would disagree at
+       ``commit_overrun``
+     - serious
+     - The metal-only change's patches stand in ``eco/metal/`` and are
+       applied to a copy of their own, ``build/metal/src``, after the late
+       change's. The copy's rule refuses a late-change copy that already
+       holds them
+     - The late change's ``equiv`` and ``rtl`` items, and
+       ``make metal-source`` (run 11)
+   * - H2
+     - An incremental route on the routed database also rips up and
+       reroutes neighbours and clock trunks, whatever their wire type, so
+       Metal6 and Metal7 would change and far more nets than the change's
+       would be rerouted
+     - serious
+     - Every net that the change does not touch is held as special wiring
+       in a routing session read from the DEF. The touched nets are routed
+       on Metal2 to Metal5 and spliced into the DEF, and a net that only
+       gains a spare input keeps its old wires and gains a branch
+     - ``frozen`` with its layers, and ``nets_rerouted`` against the
+       change's list (run 11)
+   * - H3
+     - The spares that the metal-only change uses leave their groups
+       incomplete, so flops near the ring would fail the distance rule on
+       that version's DEF
+     - moderate
+     - The group list comes from the frozen block's DEF. The distance rule
+       is judged on the frozen block and the late change, and on the
+       metal-only change only reported, beside which spares changed
+     - ``make check-spares`` and its planted failures,
+       ``make check-spares-fails`` (run 11)
+   * - H4
+     - A rule that an overrunning commit in the same cycle as a clearing
+       write sets the bit can't be reached, because packets act one at a
+       time at their last byte. Cases that leave the bit alone would also
+       pass on the unchanged RTL
+     - moderate
+     - The rule is an order rule (an overrun after the clearing write sets
+       the bit again), and every case that leaves the bit alone ends with a
+       clearing write, so that every new case fails without the change
+     - ``make metal-tests-fail-eco`` (run 11)
+   * - H5
+     - The band started at 61.0% of its 62% limit and the late change used
+       909 of its 1,000 instances, so the spares could break either. A
+       dont_touch spare flop would also stop the clock tree builder
+     - lesser
+     - The band and the late change's instance count are measured on a
+       trial layout with the spares before the release runs, and the spare
+       flop is left free of dont_touch
+     - The trial layout's figures (run 11)

@@ -301,6 +301,48 @@ outer rails, 0.261 um inside the north and south edges. M5 straps run to the
 die's edges, so they cross every macro, down to its lowest M4 supply pin.
 Signals use M1 to M7 only.
 
+Spare cells
+~~~~~~~~~~~
+
+A fix found after the masks are made must be possible in metal alone, so the
+block carries groups of spare cells. A group holds what a small fix needs:
+two NAND2, two NOR2 and two inverters for logic, an AOI22 and an OAI22 for a
+select or a mask, a BUFx4 to drive a long net and a DFFHQNx1 without scan for
+a new state bit. All are RVT, the flavour of about 70% of the block's cells,
+at drive x1. One TIELOx1 per group holds every input low, the flop's clock and
+data included, and every output is left open. A group is one run of 80 sites
+(4.32 um) in a row.
+
+The groups stand where the flops are. Candidate centres lie on a 2.16 um grid
+over the core, and the one that covers the most flops not yet covered is taken
+until every globally placed flop lies within 26 um of a centre (Manhattan,
+flop origin to group centre). The margin of 4 um below the 30 um rule covers
+the moves of legalization, the tree and repair. The groups are placed and
+fixed at the end of the scan stitch stage, before any cell is legalized, so
+the placer settles the other cells around them and no later stage moves them.
+The gates and tie cells are dont_touch. The flop is not, because the clock
+tree builder stops on a dont_touch flop. The flow's checks name the spare
+flops: the floorplan check leaves them off the scan rule beside the reset
+synchronizers, and the check for unconstrained endpoints counts their tied
+clock and data pins apart.
+
+The first layout with spares (run 11) has 37 groups, 407 cells and 43.2 um²
+(0.55% of the cell area), and leaks 47 nW at TT. The band holds 61.2% of its
+62% limit with the spares counted, and the starting utilization, spares
+included, stays 54.0%. The worst flop lies 25.9 um from a complete group.
+
+A metal-only change that uses a spare flop joins its clock pin to the leaf
+net of the nearest register of the wanted clock, and must then list the flop
+under ``except`` of ``[frozen] clock_tree``, because the tree gains a sink. On
+run 11's layout the nearest ``clk`` register lies within 2.8 um of every
+spare flop, and that leaf's registers see 217 to 241 ps of insertion delay at
+SS, so the new flop sees the skew of its leaf and about 1 ps of its own
+load. The ``ring_clk`` tree has few leaves, and the nearest ring register can
+be up to 139 um away. Its leaves arrive at 120 to 123 ps, and the long wire
+adds to that, so a ring flop must be timed before the change is taken. A leaf
+behind a clock gate gives a gated clock. The fix must then take a free-running
+leaf.
+
 Timing budget
 -------------
 
@@ -482,3 +524,53 @@ Checks
        they are taken out only where new cells go
    * - Targets of the frozen block
      - The whole sign-off of the ECO, with the frozen block's limits
+
+Metal-only change
+-----------------
+
+A ring master can't clear ``commit_overrun`` without a ring reset, which also
+drops the staging registers and a pending commit. Release 1.2 makes the bit
+write-one-to-clear (``doc/interface.rst``, Registers) as a metal-only change
+on the late change's routed database. The change's RTL and tests are patches
+in ``eco/metal/``, applied after the late change's to their own copy,
+``build/metal/src``, so that the late change's RTL and layout stay in step.
+
+The patched RTL is synthesized as the late change's was. The fan-in cone of
+``commit_overrun``'s next state, back to the registers, is mapped onto the
+spare masters alone (22 gates: eight NAND2, nine NOR2, four inverters and an
+AOI22) and each gate takes the free spare of its master nearest the places of
+its nets. The register's data pin moves to the new logic, and its old input
+net keeps its driver. No cell is added, removed, moved or resized, fill
+included.
+
+Only the nets that the change connects or disconnects are routed. A session
+read from the DEF holds every other net as special wiring, so that the router
+can move none of them. The new nets, the tie nets of the used spares and the
+register's old input net are routed again, and a register net that only
+gains spare inputs keeps its wires and gains a branch from its driver. The new
+wires use Metal2 to Metal5 and V1 to V4, and are spliced into the late
+change's DEF. V0, Metal1, V5, Metal6, V6 and Metal7 keep their shapes. A V1
+via can't reach a Metal1 pin without its Metal1 cover, and each cover lies
+inside a pin of its own net, so the Metal1 mask is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Condition
+     - Checked by
+   * - Each rule of the clearing write, and every new case failing on the
+       late change's RTL
+     - The ring's unit testbench ``npu_ring_clear``, the block run
+       ``+test=clear_overrun`` of the extra testbench, and
+       ``make metal-tests-fail-eco``
+   * - Cells, fill, pins, outline and clock tree unchanged, and the listed
+       layers unchanged
+     - The sign-off command's frozen check against the late change's DEF,
+       with goals of zero cells added, removed, moved and resized
+   * - Nets rerouted equal to the change's list
+     - A goal on ``nets_rerouted`` (48 on run 11's layout)
+   * - Metal1 covers inside their pins
+     - ``make check-via-covers``, seen to fail on a moved via
+   * - Only the listed spares connected
+     - ``make check-spares``
