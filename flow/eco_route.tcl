@@ -28,7 +28,7 @@ foreach keepout $keepouts {
 # Clean up the markers that the route leaves
 # Where a route leaves markers, inside macro outlines too, the wires of the signal nets
 # that they name are removed and those nets are routed once more, with the same two
-# iterations. The passes stop after three, or when a pass leaves the same nets marked.
+# iterations. The passes stop after five, or when no marker is left.
 proc marked_nets {report} {
     global block
     set marked [dict create]
@@ -49,13 +49,36 @@ proc marked_nets {report} {
     close $markers
     return $marked
 }
+# A cleanup pass has only a few nets to route, so it may run the router's further
+# iterations, which the first route can't afford at the partial-sum pin edges.
+set cleanup_iterations 8
 set previous {}
-for {set pass 1} {$pass <= 3} {incr pass} {
+set blocked_cuts {}
+for {set pass 1} {$pass <= 5} {incr pass} {
+    set closed_before [llength $blocked_cuts]
     write_route_markers $layout_dir/eco_route_pass$pass.rpt
     set marked [marked_nets $layout_dir/eco_route_pass$pass.rpt]
     puts "ECO route: [dict size $marked] nets named by markers before cleanup pass $pass"
-    if {![dict size $marked] || [lsort [dict keys $marked]] eq $previous} {
+    if {![dict size $marked]} {
         break
+    }
+    # Where a pass leaves the same nets marked, the router keeps placing the same cut.
+    # Each cut marker of theirs is closed to the router by an obstruction 0.1 um wider
+    # on every side for the rest of the passes.
+    if {[lsort [dict keys $marked]] eq $previous} {
+        set report [open $layout_dir/eco_route_pass$pass.rpt]
+        set text [read $report]
+        close $report
+        set tech [ord::get_db_tech]
+        set dbu [$block getDefUnits]
+        foreach {match x1 y1 x2 y2 layer} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (V\d)} $text] {
+            lassign [lmap value [list [expr {$x1 - 0.1}] [expr {$y1 - 0.1}] [expr {$x2 + 0.1}] [expr {$y2 + 0.1}]] {expr {round($value * $dbu)}}] bx1 by1 bx2 by2
+            lappend blocked_cuts [odb::dbObstruction_create $block [$tech findLayer $layer] $bx1 $by1 $bx2 $by2]
+            puts "ECO route: $layer closed at $x1 $y1 for the next pass"
+        }
+        if {[llength $blocked_cuts] == $closed_before} {
+            break
+        }
     }
     set previous [lsort [dict keys $marked]]
     foreach net [dict values $marked] {
@@ -67,10 +90,18 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     set keepouts [add_macro_pin_via_keepouts $block $macro_pin_via_keepout]
     detailed_route -output_drc $layout_dir/eco_cleanup_drc.rpt \
-        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1 -droute_end_iter 2
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1 -droute_end_iter $cleanup_iterations
     foreach keepout $keepouts {
         odb::dbObstruction_destroy $keepout
     }
+}
+foreach cut $blocked_cuts {
+    odb::dbObstruction_destroy $cut
+}
+write_route_markers $layout_dir/eco_route_cleaned.rpt
+set left [marked_nets $layout_dir/eco_route_cleaned.rpt]
+if {[dict size $left]} {
+    error "the ECO route leaves markers on [dict size $left] nets: [dict keys $left]"
 }
 
 # Fill the rows and check the route
