@@ -13,7 +13,7 @@ define top_view_inputs
     --lef $(CELL_LEFS) $(MACRO_LEFS)
 endef
 
-# Compare both versions with release 1.0
+# Compare every version with release 1.0
 # Outline, pins, pin order, macros and port budgets must be those of the reference.
 # The ECO is compared even when the frozen block fails, so that one run reports both.
 compare-release:
@@ -25,8 +25,12 @@ compare-release:
 	$(TOP_VIEW) compare --reference $(RELEASE_REFERENCE) \
 	    $(call top_view_inputs,$(VIEWS_ROOT)/eco,$(ECO_LAYOUT_DIR)/final.def); \
 	eco=$$?; \
-	echo "compare-release: frozen block ended with $$frozen, ECO with $$eco"; \
-	test $$frozen -eq 0 && test $$eco -eq 0
+	echo "compare-release: metal-only change, $(VIEWS_ROOT)/metal and $(METAL_LAYOUT_DIR)/final.def"; \
+	$(TOP_VIEW) compare --reference $(RELEASE_REFERENCE) \
+	    $(call top_view_inputs,$(VIEWS_ROOT)/metal,$(METAL_LAYOUT_DIR)/final.def); \
+	metal=$$?; \
+	echo "compare-release: frozen block ended with $$frozen, ECO with $$eco, metal-only change with $$metal"; \
+	test $$frozen -eq 0 && test $$eco -eq 0 && test $$metal -eq 0
 
 # Show the comparison failing on a moved pin and on a moved macro
 # The clock pin of the frozen abstract is moved 0.144 um east, and the first partial-sum

@@ -57,11 +57,12 @@ define check_view
 	status=$${PIPESTATUS[0]}; grep -q '^views check $(1): passed$$' $(VIEW_CHECK_DIR)/$(1)$(3).log && test $$status -eq 0
 endef
 
-# Views of the frozen block and of the ECO
+# Views of the frozen block, the ECO and the metal-only change
 # Each level's views are written by a make of their own, from that level's layout.
 views:
 	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(VIEWS_ROOT)/frozen
 	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(VIEWS_ROOT)/eco LAYOUT_DIR=$(ECO_LAYOUT_DIR)
+	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(VIEWS_ROOT)/metal LAYOUT_DIR=$(METAL_LAYOUT_DIR)
 	$(MAKE) --no-print-directory compare-abstracts
 
 # The layout is not rebuilt here. Its files must be in place from make gds routed-netlist,
@@ -117,12 +118,13 @@ level-views:
 	@ls -l $(VIEWS_DIR) | grep -v '\.log$$'
 	@echo "views: written to $(VIEWS_DIR) and checked"
 
-# Compare the ECO's abstract with the frozen block's
+# Compare the ECO's and the metal-only change's abstracts with the frozen block's
 # The outline, the pins and the obstructions must be the same.
 ABSTRACTS := $(VIEWS_ROOT)/frozen/$(DESIGN_TOP).lef $(VIEWS_ROOT)/eco/$(DESIGN_TOP).lef
 
 compare-abstracts:
 	python3 scripts/compare_abstracts.py $(ABSTRACTS)
+	python3 scripts/compare_abstracts.py $(word 1,$(ABSTRACTS)) $(VIEWS_ROOT)/metal/$(DESIGN_TOP).lef
 
 # Show the comparison failing on an abstract with one pin moved
 compare-abstracts-fails:
