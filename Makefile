@@ -726,12 +726,25 @@ check-via-covers-fails: $(METAL_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.de
 	rm -f $(METAL_LAYOUT_DIR)/moved_via.def
 	@echo "the via cover check rejects a new via moved off its pin"
 
+# Picture of the spare groups
+# The macros and the spare cells of the frozen block, without the other cells and wires.
+SPARES_PICTURE ?= runs/images/$(DESIGN_TOP)_spares.png
+
+spares-picture: $(LAYOUT_DIR)/final.def
+	mkdir -p $(dir $(SPARES_PICTURE))
+	python3 scripts/spares_def.py $< $(LAYOUT_DIR)/spares.def
+	PICTURE=$(LAYOUT_DIR)/spares_picture.png PICTURE_DEF=$(LAYOUT_DIR)/spares.def PICTURE_RESOLUTION=0.25 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
+	    -log $(LAYOUT_DIR)/spares_picture.log scripts/picture.tcl > /dev/null
+	magick $(LAYOUT_DIR)/spares_picture.png -colors 16 $(SPARES_PICTURE)
+	@echo "picture written to $(SPARES_PICTURE)"
+
 # Metal-only change sign-off
 signoff-metal: $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.spef check-floorplan-metal $(METAL_DIR)/equivalence/passed \
     hold-report check-spares check-spares-fails check-via-covers check-via-covers-fails
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-.PHONY: metal-synth metal-layout metal-gds check-floorplan-metal signoff-metal check-via-covers check-via-covers-fails
+.PHONY: metal-synth metal-layout metal-gds check-floorplan-metal signoff-metal check-via-covers check-via-covers-fails spares-picture
 metal-synth: $(METAL_NETLIST)
 metal-layout: $(METAL_LAYOUT_DIR)/final.odb
 metal-gds: $(METAL_LAYOUT_DIR)/final.gds
