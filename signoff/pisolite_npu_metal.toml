@@ -23,9 +23,11 @@ model = ["build/metal/src/sim/fakeregfile_128x64.sv"]
 
 # Start of the metal-only change
 # Spare gates take the new logic, so no cell is added, removed or moved, and the base
-# layers stay as they are. Pin access uses V1 from Metal2, and the new wires stay on
-# Metal2 to Metal5, so the contact layer, Metal1 and everything from V5 up keep their
-# shapes.
+# layers stay as they are. The layers held, each for its reason:
+#   V0: contacts lie inside the cells, which don't change
+#   M1: the cells' pins and rails; a new V1 lands on a pin inside it
+#   V5, M6, V6, M7: the new wires stay on M2 to M5, so the upper straps, the clock
+#     trunks and the long routes keep their masks
 [frozen]
 start = "build/eco/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]

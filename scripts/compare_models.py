@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+"""Compare the functional and scan shift timing models of one corner."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def block_end(text, start):
+    depth = 0
+    index = text.index("{", start)
+    while index < len(text):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+        index += 1
+    raise ValueError("unbalanced braces")
+
+
+def read_model(path):
+    # Every timing table of every pin, keyed by pin, related pin, timing type, sense and
+    # table name, with its values in ps; and the clock tree paths
+    text = Path(path).read_text()
+    tables = {}
+    tree = {}
+    for pin in re.finditer(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text):
+        body = text[pin.start():block_end(text, pin.start())]
+        for name in ("max_clock_tree_path", "min_clock_tree_path"):
+            for group in re.finditer(rf"\b{name}\s*\(\s*\"?(\w+)\"?\s*\)\s*\{{", body):
+                group_body = body[group.start():block_end(body, group.start())]
+                values = re.search(r"values\s*\(\s*\"([^\"]+)\"", group_body)
+                if values:
+                    tree[(pin.group(1), name, group.group(1))] = [float(item) for item in values.group(1).split(",")]
+        for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+            timing_body = body[timing.start():block_end(body, timing.start())]
+            related = re.search(r"related_pin\s*:\s*\"?([^\";]+)\"?", timing_body)
+            kind = re.search(r"timing_type\s*:\s*\"?(\w+)", timing_body)
+            sense = re.search(r"timing_sense\s*:\s*\"?(\w+)", timing_body)
+            for table in re.finditer(r"\b(\w+)\s*\(\s*\"?\w*\"?\s*\)\s*\{", timing_body):
+                if table.group(1) == "timing":
+                    continue
+                table_body = timing_body[table.start():block_end(timing_body, table.start())]
+                values = re.findall(r"\"([-0-9., e]+)\"", table_body.split("values", 1)[1]) if "values" in table_body else []
+                numbers = [float(item) for row in values for item in row.split(",") if item.strip()]
+                key = (pin.group(1), related.group(1) if related else "", kind.group(1) if kind else "",
+                       sense.group(1) if sense else "", table.group(1))
+                tables[key] = numbers
+    if not tables:
+        raise ValueError(f"{path}: no timing table")
+    return tables, tree
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--func", required=True)
+    parser.add_argument("--shift", required=True)
+    parser.add_argument("--limit-ps", type=float, default=1.0)
+    options = parser.parse_args()
+
+    try:
+        func, func_tree = read_model(options.func)
+        shift, shift_tree = read_model(options.shift)
+    except (OSError, ValueError, IndexError) as error:
+        print(f"FAIL  models: {error}")
+        return 1
+
+    # Arcs in both models, and the largest difference between them
+    common = sorted(func.keys() & shift.keys())
+    only = sorted(func.keys() ^ shift.keys())
+    worst, worst_key = 0.0, None
+    for key in common:
+        if len(func[key]) != len(shift[key]):
+            only.append(key)
+            continue
+        for first, second in zip(func[key], shift[key]):
+            if abs(first - second) > worst:
+                worst, worst_key = abs(first - second), key
+    print(f"models: {len(common)} tables in both, {len(only)} in one only")
+    where = f", at {'/'.join(worst_key)}" if worst_key else ""
+    passed = bool(common) and not only and worst <= options.limit_ps
+    print(f"{'PASS' if passed else 'FAIL'}  functional and shift models agree to {worst:.2f} ps "
+          f"(limit {options.limit_ps} ps){where}")
+
+    # Insertion delay, which ideal clocks at the chip top would take back out of the arcs
+    for (pin, name, edge), values in sorted(func_tree.items()):
+        print(f"note  {pin} {name} {edge}: {', '.join(f'{value:.1f}' for value in values)} ps")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
