@@ -15,7 +15,7 @@ KLAYOUT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
 
 include tools/views.mk
 
-.PHONY: views level-views compare-abstracts compare-abstracts-fails views-inside-fails
+.PHONY: views level-views compare-abstracts compare-abstracts-fails views-inside-fails compare-models compare-models-fails
 
 # Fail on a missing view
 define need_view
@@ -64,6 +64,7 @@ views:
 	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(VIEWS_ROOT)/eco LAYOUT_DIR=$(ECO_LAYOUT_DIR)
 	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(VIEWS_ROOT)/metal LAYOUT_DIR=$(METAL_LAYOUT_DIR)
 	$(MAKE) --no-print-directory compare-abstracts
+	$(MAKE) --no-print-directory compare-models
 
 # The layout is not rebuilt here. Its files must be in place from make gds routed-netlist,
 # and for the ECO from make eco-gds and its netlist.
@@ -161,3 +162,29 @@ views-inside-fails:
 	grep -q '^FAIL  M7 drawing (70/0): 1 of ' $(VIEWS_ROOT)/moved_out.rpt
 	grep -q -E '^FAIL  M[0-9] \(.*pins\).*reaching 1[0-9]{3} nm south' $(VIEWS_ROOT)/moved_out.rpt
 	@echo "the die check rejects a layout and an abstract with one shape moved out"
+
+# Compare the functional and shift models of every version and corner
+# Both sets must hold the same tables to within 1 ps. The insertion delay that ideal
+# clocks would take back out of the arcs is printed beside them.
+MODEL_VERSIONS := frozen eco metal
+
+compare-models:
+	@failed=0; \
+	for version in $(MODEL_VERSIONS); do for corner in SS TT FF; do \
+	    echo "compare-models: $$version $$corner"; \
+	    python3 scripts/compare_models.py --func $(VIEWS_ROOT)/$$version/$(DESIGN_TOP)_func_$$corner.lib \
+	        --shift $(VIEWS_ROOT)/$$version/$(DESIGN_TOP)_shift_$$corner.lib || failed=$$((failed + 1)); \
+	done; done; \
+	echo "compare-models: $$failed comparisons failed"; test $$failed -eq 0
+
+# Show the comparison failing on a shift model with one table value 5 ps off
+compare-models-fails:
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text, count = re.subn(r"(values\s*\(\s*\"\s*)([-0-9.]+)", lambda match: match.group(1) + "%.4f" % (float(match.group(2)) + 5), text, count=1); \
+	    assert count == 1, "no table in the model"; open(sys.argv[2], "w").write(text)' \
+	    $(VIEWS_ROOT)/frozen/$(DESIGN_TOP)_shift_SS.lib $(VIEWS_ROOT)/shifted_model.lib
+	python3 scripts/compare_models.py --func $(VIEWS_ROOT)/frozen/$(DESIGN_TOP)_func_SS.lib \
+	    --shift $(VIEWS_ROOT)/shifted_model.lib > $(VIEWS_ROOT)/shifted_model.rpt; \
+	status=$$?; grep -v '^note' $(VIEWS_ROOT)/shifted_model.rpt; test $$status -eq 1
+	grep -Eq '^FAIL  functional and shift models agree to 5\.00 ps' $(VIEWS_ROOT)/shifted_model.rpt
+	@echo "the model comparison rejects a shift model with one value 5 ps off"

@@ -49,6 +49,8 @@ def read_model(path):
                 key = (pin.group(1), related.group(1) if related else "", kind.group(1) if kind else "",
                        sense.group(1) if sense else "", table.group(1))
                 tables[key] = numbers
+                if key[2] in ("max_clock_tree_path", "min_clock_tree_path") and numbers:
+                    tree[(pin.group(1), key[2], table.group(1))] = numbers
     if not tables:
         raise ValueError(f"{path}: no timing table")
     return tables, tree
@@ -87,7 +89,7 @@ def main():
 
     # Insertion delay, which ideal clocks at the chip top would take back out of the arcs
     for (pin, name, edge), values in sorted(func_tree.items()):
-        print(f"note  {pin} {name} {edge}: {', '.join(f'{value:.1f}' for value in values)} ps")
+        print(f"note  {pin} {name} {edge}: {min(values):.1f} to {max(values):.1f} ps")
     return 0 if passed else 1
 
 
