@@ -2,21 +2,28 @@ Hand-off views
 ==============
 
 Pisolite-NPU goes to the chip top as a hard block of 209.952 x 131.220 um, in
-two versions. The frozen block is the one signed off at RTL freeze, and the
-ECO is the same layout with the saturating accumulate of the late change. You
-can build every view that the chip integration needs for both with ``make
-views``. The views are written to ``build/views/frozen`` and
-``build/views/eco`` and checked there. The layouts themselves are not
-rebuilt, so ``make gds routed-netlist eco-gds`` and the ECO's netlist (``make
-build/eco/layout/final.v``) must have run first. Otherwise the target stops
-and names the missing file. The commands for the layout tool are described in
-``tools/README.rst``.
+three versions. The frozen block is the one signed off at RTL freeze. The
+ECO is the same layout with the saturating accumulate of the late change.
+The metal-only change is the ECO's layout with ``commit_overrun``
+write-one-to-clear, made on spare cells in metal alone. You can build every
+view that the chip integration needs for all three with ``make views``. The
+views are written to ``build/views/frozen``, ``build/views/eco`` and
+``build/views/metal`` and checked there. The layouts themselves are not
+rebuilt, so ``make gds routed-netlist eco-gds metal-gds``, the ECO's netlist
+(``make build/eco/layout/final.v``) and the metal-only change's
+(``make build/metal/layout/final.v``) must have run first. Otherwise the
+target stops and names the missing file. The commands for the layout tool
+are described in ``tools/README.rst``.
 
-Each version's views come from its own routed database: the frozen block's
-from ``build/layout``, the ECO's from ``build/eco/layout``, both signed off
-in run 10. The two differ only inside the block. Pins, pin order, outline
-and obstructions are the same, which ``make views`` checks by comparing the
-two abstracts, and the port budgets are the same.
+Each version's views come from its own routed database: ``build/layout``,
+``build/eco/layout`` and ``build/metal/layout``. Take the views of the
+version that goes onto the chip. The frozen block's are for a chip that
+keeps the RTL-freeze function, the ECO's for one that needs the saturating
+accumulate, and the metal-only change's for one whose masks below Metal2 are
+already made from the ECO and that needs ``commit_overrun`` cleared by a
+write. The three differ only inside the block. Pins, pin order, outline and
+obstructions are the same, which ``make views`` checks by comparing the
+abstracts, and the port budgets are the same.
 
 Changes in release 1.1
 ----------------------
@@ -42,6 +49,30 @@ What changes for you:
   generated again from the 1.1 netlist.
 * Power is lower. The partial-sum macros still take most of it (see the run
   record).
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds spare-cell groups to the frozen block's layout, makes the
+late change again on it, and adds the metal-only change. Nothing that the
+chip top sees has moved from release 1.0: ``make compare-release`` checks the
+outline, the pins with their layers, places and order, the macros and the
+port budgets of all three versions against the 1.0 reference. The timing
+models are new in every version, because the layout inside the block is new,
+so use the 1.2 models with the 1.2 GDS and netlist. The metal-only change's
+models differ from the ECO's only at the ring's ``commit_overrun`` register,
+which no port arc passes through.
+
+For the views of release 1.2 (run 11, ``make views`` on the release build),
+``make compare-models`` finds the functional and shift models of every
+version and corner equal to within 0.09 ps, over 2,428 timing tables each.
+The models hold the block's clock insertion delay. At SS the frozen block's
+``clk`` tree paths run from 155.7 to 249.3 ps on a rising edge over the
+models' input slews (``ring_clk``: 97.5 to 136.8 ps), and a top timed with
+ideal clocks would read the clock-to-output times short by that much. The
+ECO's and the metal-only change's models give the same paths to within
+1 ps. The arc table below still comes from release 1.1 and was not written
+again for 1.2.
 
 Views
 -----

@@ -147,8 +147,9 @@ shift mode each macro is clocked in every cycle, with its enables low.
 Frozen block and ECO
 --------------------
 
-Two versions of the block are handed off. The frozen block is the layout of
-RTL freeze. The ECO adds the saturating accumulate of the late change to that
+Three versions of the block are handed off. This section compares the first
+two, and the metal-only change is described below. The frozen block is the
+layout of RTL freeze. The ECO adds the saturating accumulate of the late change to that
 layout and changes nothing else that the chip top sees.
 
 .. list-table::

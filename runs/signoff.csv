@@ -1,36 +1,58 @@
 name,figure,value
 pisolite_npu,bench_slice_width,2
 pisolite_npu,bench_tile_cycles,11001
-pisolite_npu,cell_area_um2,7817.74
+pisolite_npu,cell_area_um2,7856.45
 pisolite_npu,core_area_um2,27436.5
 pisolite_npu,die_area_um2,27549.9
 pisolite_npu,die_aspect,1.6
 pisolite_npu,excepted_endpoints,280
 pisolite_npu,exceptions,14
-pisolite_npu,hold_slack_ns,0.00717
+pisolite_npu,hold_slack_ns,0.008555
 pisolite_npu,max_delays_ns,0.943
 pisolite_npu,period_ns,0.943
-pisolite_npu,power_mw,100.413
-pisolite_npu,setup_slack_ns,0.041022
+pisolite_npu,power_mw,100.685
+pisolite_npu,setup_slack_ns,0.04159
 pisolite_npu,synth_cells,46432
 pisolite_npu,tile_cycles_at_slice_width_4,5500.5
 pisolite_npu,timed_endpoints,37748
-pisolite_npu,wire_length_um,400389
+pisolite_npu,wire_length_um,401124
 pisolite_npu_eco,bench_slice_width,2
 pisolite_npu_eco,bench_tile_cycles,11001
-pisolite_npu_eco,cell_area_um2,7892.82
+pisolite_npu_eco,cell_area_um2,7934.71
 pisolite_npu_eco,core_area_um2,27436.5
 pisolite_npu_eco,die_area_um2,27549.9
 pisolite_npu_eco,die_aspect,1.6
-pisolite_npu_eco,eco_instances,909
+pisolite_npu_eco,eco_instances,924
 pisolite_npu_eco,excepted_endpoints,280
 pisolite_npu_eco,exceptions,14
-pisolite_npu_eco,hold_slack_ns,0.00717
+pisolite_npu_eco,hold_slack_ns,0.008576
 pisolite_npu_eco,max_delays_ns,0.943
 pisolite_npu_eco,period_ns,0.943
-pisolite_npu_eco,power_mw,100.666
-pisolite_npu_eco,setup_slack_ns,0.037267
+pisolite_npu_eco,power_mw,100.937
+pisolite_npu_eco,setup_slack_ns,0.04159
 pisolite_npu_eco,synth_cells,47559
 pisolite_npu_eco,tile_cycles_at_slice_width_4,5500.5
 pisolite_npu_eco,timed_endpoints,37748
-pisolite_npu_eco,wire_length_um,408947
+pisolite_npu_eco,wire_length_um,409628
+pisolite_npu_metal,bench_slice_width,2
+pisolite_npu_metal,bench_tile_cycles,11001
+pisolite_npu_metal,cell_area_um2,7934.71
+pisolite_npu_metal,core_area_um2,27436.5
+pisolite_npu_metal,die_area_um2,27549.9
+pisolite_npu_metal,die_aspect,1.6
+pisolite_npu_metal,excepted_endpoints,280
+pisolite_npu_metal,exceptions,14
+pisolite_npu_metal,hold_slack_ns,0.008493
+pisolite_npu_metal,max_delays_ns,0.943
+pisolite_npu_metal,metal_cells_added,0
+pisolite_npu_metal,metal_cells_moved,0
+pisolite_npu_metal,metal_cells_removed,0
+pisolite_npu_metal,metal_cells_resized,0
+pisolite_npu_metal,metal_nets_rerouted,48
+pisolite_npu_metal,period_ns,0.943
+pisolite_npu_metal,power_mw,100.94
+pisolite_npu_metal,setup_slack_ns,0.04159
+pisolite_npu_metal,synth_cells,47507
+pisolite_npu_metal,tile_cycles_at_slice_width_4,5500.5
+pisolite_npu_metal,timed_endpoints,37748
+pisolite_npu_metal,wire_length_um,410505
