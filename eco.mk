@@ -125,3 +125,35 @@ eco-saturate-sim: $(ECO_SRC)/design.json
 	        "$$words of $$macros words as expected, see $$log"; \
 	    exit 1; \
 	fi
+
+# Accumulate slack on sign-off's parasitics
+# The late change's and the metal-only change's final DEFs, read with the SS parasitics
+# that their sign-off runs extracted (make signoff first). The flow's figures come
+# from its own extraction.
+ACCUMULATE_DIR ?= $(BUILD)/accumulate
+ACCUMULATE_VERSIONS := eco metal
+accumulate_def = $(if $(filter eco,$(1)),$(ECO_LAYOUT_DIR),$(METAL_LAYOUT_DIR))/final.def
+accumulate_spef = $(BUILD)/signoff/$(DESIGN_TOP)_$(1)/parasitics/SS.spef
+
+.PHONY: accumulate-slack accumulate-slack-fails
+
+accumulate-slack: private LAYOUT_DIR := $(ACCUMULATE_DIR)
+accumulate-slack:
+	@mkdir -p $(ACCUMULATE_DIR)
+	@failed=0; \
+	$(foreach version,$(ACCUMULATE_VERSIONS), \
+	REPORT_DEF=$(call accumulate_def,$(version)) REPORT_SPEF=$(call accumulate_spef,$(version)) \
+	$(call run_script,scripts/accumulate_slack.tcl,$(version)) || failed=$$((failed + 1)); \
+	grep -E '^(FAIL|accumulate slack)' $(ACCUMULATE_DIR)/$(version).log > $(ACCUMULATE_DIR)/$(version).rpt; \
+	echo "accumulate-slack: $(version)"; cat $(ACCUMULATE_DIR)/$(version).rpt;) \
+	test $$failed -eq 0
+
+# Show the report failing without its parasitics
+accumulate-slack-fails: private LAYOUT_DIR := $(ACCUMULATE_DIR)
+accumulate-slack-fails:
+	@mkdir -p $(ACCUMULATE_DIR)
+	REPORT_DEF=$(call accumulate_def,eco) REPORT_SPEF=$(ACCUMULATE_DIR)/missing.spef \
+	$(call run_script,scripts/accumulate_slack.tcl,missing); \
+	status=$$?; test $$status -eq 1 || { echo "the report ended with $$status, not 1"; exit 1; }
+	grep -q '^FAIL  accumulate slack: no .*missing.spef' $(ACCUMULATE_DIR)/missing.log
+	@echo "the accumulate slack report fails without its parasitics"
