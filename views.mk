@@ -15,7 +15,7 @@ KLAYOUT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
 
 include tools/views.mk
 
-.PHONY: views level-views compare-abstracts compare-abstracts-fails views-inside-fails compare-models compare-models-fails
+.PHONY: views level-views compare-abstracts compare-abstracts-fails views-inside-fails compare-models compare-models-fails model-moves model-moves-fails
 
 # Fail on a missing view
 define need_view
@@ -65,6 +65,7 @@ views:
 	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(VIEWS_ROOT)/metal LAYOUT_DIR=$(METAL_LAYOUT_DIR)
 	$(MAKE) --no-print-directory compare-abstracts
 	$(MAKE) --no-print-directory compare-models
+	$(MAKE) --no-print-directory model-moves
 
 # The layout is not rebuilt here. Its files must be in place from make gds routed-netlist,
 # and for the ECO from make eco-gds and its netlist.
@@ -188,3 +189,32 @@ compare-models-fails:
 	status=$$?; grep -v '^note' $(VIEWS_ROOT)/shifted_model.rpt; test $$status -eq 1
 	grep -Eq '^FAIL  functional and shift models agree to 5\.00 ps' $(VIEWS_ROOT)/shifted_model.rpt
 	@echo "the model comparison rejects a shift model with one value 5 ps off"
+
+# Report how far each port's arcs moved from one version to the next
+# Frozen block to late change, and late change to metal-only change, for each mode and
+# corner. The moves are reported, not judged; an unreadable model fails.
+MODEL_MOVES_DIR := $(VIEWS_ROOT)/model_moves
+MODEL_STEPS := frozen:eco eco:metal
+
+model-moves:
+	@mkdir -p $(MODEL_MOVES_DIR)
+	@failed=0; \
+	for step in $(MODEL_STEPS); do old=$${step%%:*}; new=$${step##*:}; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	    report=$(MODEL_MOVES_DIR)/$${old}_$${new}_$${mode}_$${corner}.rpt; \
+	    python3 scripts/model_moves.py --old $(VIEWS_ROOT)/$$old/$(DESIGN_TOP)_$${mode}_$$corner.lib \
+	        --new $(VIEWS_ROOT)/$$new/$(DESIGN_TOP)_$${mode}_$$corner.lib > $$report || failed=$$((failed + 1)); \
+	    echo "model-moves: $$old to $$new, $$mode $$corner: $$(head -n 1 $$report)"; \
+	    grep '^moved' $$report; \
+	done; done; done; \
+	echo "model-moves: $$failed reports failed"; test $$failed -eq 0
+
+# Show the report failing on a model without tables
+model-moves-fails:
+	@mkdir -p $(MODEL_MOVES_DIR)
+	printf 'library (empty) {\n}\n' > $(MODEL_MOVES_DIR)/empty.lib
+	python3 scripts/model_moves.py --old $(VIEWS_ROOT)/frozen/$(DESIGN_TOP)_func_SS.lib \
+	    --new $(MODEL_MOVES_DIR)/empty.lib > $(MODEL_MOVES_DIR)/empty.rpt; \
+	status=$$?; cat $(MODEL_MOVES_DIR)/empty.rpt; test $$status -eq 1
+	grep -q '^FAIL  model moves: .*no timing table' $(MODEL_MOVES_DIR)/empty.rpt
+	@echo "the model moves report fails on a model without tables"

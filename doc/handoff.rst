@@ -59,9 +59,26 @@ chip top sees has moved from release 1.0: ``make compare-release`` checks the
 outline, the pins with their layers, places and order, the macros and the
 port budgets of all three versions against the 1.0 reference. The timing
 models are new in every version, because the layout inside the block is new,
-so use the 1.2 models with the 1.2 GDS and netlist. The metal-only change's
-models differ from the ECO's only at the ring's ``commit_overrun`` register,
-which no port arc passes through.
+so use the 1.2 models with the 1.2 GDS and netlist. ``make model-moves``
+reports, for each mode and corner, how far each port's arcs moved from the
+frozen block to the ECO and from the ECO to the metal-only change (run 12,
+on the views of the release build of run 11):
+
+* Frozen block to ECO: the largest moves at SS are 18.8 ps on ``scan_out``,
+  9.7 ps on ``m_axis_tdata`` and 3.8 ps on ``scan_in``, all clock-to-output
+  or setup on ``clk``; at TT up to 19.6 ps on ``cam_out_data``. The
+  repaired accumulate moved the hold and repair buffers near those outputs.
+* ECO to metal-only change: ``ring_out_valid``'s clock-to-output from
+  ``ring_clk`` is 48.8 ps later at SS (29.4 at TT, 19.2 at FF), and the
+  ``minimum_period`` of ``ring_clk`` 57.4 ps longer at SS. Every other port
+  moved by 1.3 ps or less. The change's cone reads the ring's synchronized
+  reset, and its new branch loads the output of the reset synchronizer
+  (``u_ring_reset_sync``), whose net reaches ``ring_out_valid`` through the
+  ring's reset buffers. The synchronizer flop's own clock-to-output at SS
+  rose from 90.7 to 115.9 ps, and that of the inverter behind it from 52.5
+  to 66.0 ps. The port still has 5,423 ps of its output budget at SS on
+  sign-off's parasitics. Time the top's ring outputs with the metal-only
+  change's models if that version goes onto the chip.
 
 For the views of release 1.2 (run 11, ``make views`` on the release build),
 ``make compare-models`` finds the functional and shift models of every
@@ -71,8 +88,7 @@ The models hold the block's clock insertion delay. At SS the frozen block's
 models' input slews (``ring_clk``: 97.5 to 136.8 ps), and a top timed with
 ideal clocks would read the clock-to-output times short by that much. The
 ECO's and the metal-only change's models give the same paths to within
-1 ps. The arc table below still comes from release 1.1 and was not written
-again for 1.2.
+1 ps.
 
 Views
 -----
@@ -163,15 +179,20 @@ the clock-to-output times then come out short by the insertion delay (174
 to 225 ps at SS in release 1.0, run 09).
 
 The following figures are taken from the frozen block's models of release
-1.1 (run 10, ``make views`` on the layout of the release run), as the
-view check reports them: zero input slew, a 4 fF load on the outputs and
-propagated clocks. The scan rows come from the shift models of the same
+1.2 (run 11, ``make views`` on the release build), as the view check reports
+them in ``check/model_*.log``: zero input slew, a 4 fF load on the outputs
+and propagated clocks. The scan rows come from the shift models of the same
 layout. Setup and hold are given at the block's clock pin; a negative setup
-means that the insertion delay is longer than the input path. The ECO's
-models give the same arcs to within 0.4 ps. Release 1.0's models (run 09)
-differed by up to 64 ps (the early clock-to-output of ``m_axis_tvalid``),
-since the clock tree and the hold buffers changed; the pins and budgets did
-not.
+means that the insertion delay is longer than the input path. On these rows
+the ECO's models give the same figures to within 0.9 ps. The metal-only
+change's give the same to within 0.3 ps, except ``ring_out_valid``: 638.4,
+442.3 and 335.6 ps late (see above). Against release 1.1's models (run 10)
+these rows moved by up to 64.6 ps: at SS the setup of ``scan_in[0]`` rose
+from -2.8 to 61.8 ps and its hold fell from 90.1 to 38.6 ps, and the hold of
+``s_axis_tdata[0]`` rose from 78.5 to 115.9 ps. The frozen block was placed,
+clocked and routed again around the spare groups, so its clock tree and hold
+buffers are new; the pins and budgets did not move. Time the top's setup and hold again with the
+1.2 models.
 
 .. list-table::
    :header-rows: 1
@@ -182,49 +203,49 @@ not.
      - TT
      - FF
    * - ``s_axis_tdata[0]`` setup to ``clk``
-     - 16.7
-     - -19.3
-     - -37.6
+     - -15.5
+     - -39.7
+     - -52.3
    * - ``s_axis_tdata[0]`` hold to ``clk``
-     - 78.5
-     - 80.6
-     - 88.0
+     - 115.9
+     - 104.6
+     - 103.1
    * - ``m_axis_tvalid`` from ``clk``, late
-     - 576.1
-     - 427.3
-     - 345.6
+     - 598.0
+     - 441.1
+     - 354.0
    * - ``m_axis_tvalid`` from ``clk``, early
-     - 362.6
-     - 268.8
-     - 216.0
+     - 357.9
+     - 264.8
+     - 212.2
    * - ``ring_out_valid`` from ``ring_clk``, late
-     - 588.3
-     - 408.9
-     - 310.7
+     - 596.8
+     - 415.4
+     - 316.5
    * - ``scan_in[0]`` setup to ``clk``
-     - -2.8
-     - -26.1
-     - -42.2
+     - 61.8
+     - 16.2
+     - -11.7
    * - ``scan_in[0]`` hold to ``clk``
-     - 90.1
-     - 88.5
-     - 91.4
+     - 38.6
+     - 53.5
+     - 66.0
    * - ``scan_in[15]`` setup to ``ring_clk``
-     - -2.2
-     - -9.2
-     - -15.4
+     - -15.7
+     - -17.9
+     - -22.8
    * - ``scan_in[15]`` hold to ``ring_clk``
-     - 61.4
-     - 53.3
-     - 51.0
+     - 73.8
+     - 61.7
+     - 57.3
    * - ``scan_out[0]`` from ``clk``, late
-     - 469.5
-     - 335.8
-     - 262.2
+     - 419.0
+     - 303.6
+     - 241.9
    * - ``scan_out[15]`` from ``ring_clk``, late
-     - 471.7
-     - 328.5
-     - 250.4
+     - 514.5
+     - 357.0
+     - 270.2
 
 Note that the models carry the derates of the constraints. In both modes these
 are 5% on every cell, and 10% on the SRAM arcs and checks. If your top applies
@@ -277,6 +298,14 @@ Checks
   ``check/inside_die.rpt``. ``make views-inside-fails`` shows it failing on
   copies of the frozen views with one M7 shape moved north of the die and
   the ``clk`` pin moved south of it.
+
+After the checks, ``make views`` compares the abstracts of the ECO and the
+metal-only change with the frozen block's, the functional and shift models of
+each version (``make compare-models``, within 1 ps), and reports how far each
+port's arcs moved from one version to the next (``make model-moves``, written
+to ``build/views/model_moves``). The moves are reported, not judged; an
+unreadable model or two models without a table in common fail the report,
+which ``make model-moves-fails`` shows on a model without tables.
 
 A check that cannot run counts as failed. A missing model, a model without
 arcs, an unreadable report line or a layout without its top cell each stop
