@@ -17,7 +17,8 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["clk", "ring_clk"])
     parser.add_argument("--resets", nargs="+", default=["rst_n=0", "ring_rst_n=0"])
     parser.add_argument("--constants", nargs="+", default=["scan_en=0"])
-    parser.add_argument("--budget", type=int, default=600)
+    # The wall-clock budget in seconds; EQUIVALENCE_BUDGET_S overrides it for a longer try
+    parser.add_argument("--budget", type=int, default=int(os.environ.get("EQUIVALENCE_BUDGET_S", "600")))
     args = parser.parse_args()
 
     threads = int(os.environ.get("THREADS", "8"))
