@@ -357,7 +357,8 @@ Release 1.2 designs spare-cell groups into the frozen block, makes the late
 change again on that layout, and makes ``commit_overrun`` write-one-to-clear
 as a metal-only change on the late change's routed database. Working the
 changes through the make rules, the router's incremental mode and the spare
-groups before the runs showed five faults.
+groups before the runs showed five faults (H1 to H5). Comparing the three
+versions' timing models after the runs showed a sixth (H6).
 
 .. list-table::
    :header-rows: 1
@@ -422,3 +423,17 @@ groups before the runs showed five faults.
        trial layout with the spares before the release runs, and the spare
        flop is left free of dont_touch
      - The trial layout's figures (run 11)
+   * - H6
+     - The hand-off notes said that the metal-only change's models differ
+       from the late change's only at ``commit_overrun``, which no port arc
+       passes through. The change's cone also reads the ring's synchronized
+       reset, and its new branch loads the synchronizer's output, so
+       ``ring_out_valid`` leaves ``ring_clk`` 48.8 ps later at SS and the
+       ``minimum_period`` of ``ring_clk`` is 57.4 ps longer. A top timed
+       with the late change's models would be that much optimistic there
+     - moderate
+     - ``make model-moves`` reports every port's moves from version to
+       version, the hand-off and integration notes give the move and its
+       cause, and the chip top is told to time the ring outputs with the
+       metal-only change's models. The port keeps 5,423 ps of its budget
+     - ``make model-moves`` and ``make model-moves-fails`` (run 12)

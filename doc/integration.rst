@@ -198,4 +198,9 @@ after it.
 Nothing changes for the chip top at the ports, the pins or the port budgets
 and clocks. The change's sign-off configuration holds the ports, pins, pin
 order, outline and clock tree to those of the ECO, and allows no cell to be
-added, removed, moved or resized.
+added, removed, moved or resized. Its timing models differ from the ECO's at one
+port: ``ring_out_valid`` leaves ``ring_clk`` 48.8 ps later at SS (19.2 ps
+at FF), because the change's new gates also read the ring's synchronized
+reset and load the synchronizer's output (``make model-moves``, run 12). If
+this version goes onto the chip, time the ring outputs with its own models;
+the port keeps 5,423 ps of its output budget at SS.
