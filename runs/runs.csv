@@ -10,3 +10,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 09,2026-12-22,e30ca8d,clean rebuild and release runs,37.4,0,5.0,0,0,7969,09_release_1_0.rst
 10,2026-12-22,dc298c2,clean rebuild and release runs,41.0,0,7.2,0,0,7818,10_release_1_1.rst
 11,2026-12-22,558f619,clean rebuild and release runs,41.6,0,8.6,0,0,7856,11_release_1_2.rst
+12,2026-12-23,0ead206,measurements on the release 1.2 build,,,,,,,12_release_1_2_measurements.rst
