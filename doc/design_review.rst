@@ -437,3 +437,18 @@ versions' timing models after the runs showed a sixth (H6).
        cause, and the chip top is told to time the ring outputs with the
        metal-only change's models. The port keeps 5,423 ps of its budget
      - ``make model-moves`` and ``make model-moves-fails`` (run 12)
+   * - H7
+     - The metal-only change's sign-off configuration held the Metal1
+       objects as the late change left them, while every connection to a
+       spare must land a V1 via on the spare's Metal1 pin, and that via has
+       a Metal1 cover. No routing of the change could meet the item, so the
+       change stood open on it
+     - moderate
+     - The held layers are V0, V5, Metal6, V6 and Metal7. Metal1 changes
+       only by the covers of the new VIA12s, and the project's own check
+       shows each cover inside a pin of its own net, so the merged Metal1
+       geometry is unchanged. The check runs in ``make signoff-metal`` and
+       stops it when it fails, and the splice still refuses any new wire on
+       Metal1 or outside Metal2 to Metal5 and VIA12 to VIA45
+     - Sign-off's ``frozen`` and ``make check-via-covers`` with ``make
+       check-via-covers-fails`` (run 13)

@@ -90,6 +90,20 @@ ideal clocks would read the clock-to-output times short by that much. The
 ECO's and the metal-only change's models give the same paths to within
 1 ps.
 
+Changes in release 1.2.1
+------------------------
+
+Release 1.2.1 changes no layout and no view of release 1.2. It signs off the
+metal-only change, whose sign-off configuration now holds V0, V5, Metal6,
+V6 and Metal7 unchanged from the ECO and no longer holds Metal1. Every pin of
+the library's cells is on Metal1, so each of the change's rerouted nets lands
+a new V1 via on a spare's pin, and the via's Metal1 cover is a new Metal1
+object. Each cover lies inside a pin of its own net, so the merged Metal1
+geometry is the ECO's (``make check-via-covers``, which runs in ``make
+signoff-metal``). A metal respin that takes the ECO's masks to the metal-only
+change needs new masks for V1, M2, V2, M3, V3, M4, V4 and M5 only; the
+Metal1 geometry is unchanged.
+
 Views
 -----
 

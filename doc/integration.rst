@@ -204,3 +204,8 @@ at FF), because the change's new gates also read the ring's synchronized
 reset and load the synchronizer's output (``make model-moves``, run 12). If
 this version goes onto the chip, time the ring outputs with its own models;
 the port keeps 5,423 ps of its output budget at SS.
+
+The change is made in metal alone. From the ECO's masks, a respin needs new
+masks for V1, M2, V2, M3, V3, M4, V4 and M5; the Metal1 geometry stays the
+ECO's, because each new V1 via's Metal1 cover lies inside a pin of its own
+net (``make check-via-covers``).

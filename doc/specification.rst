@@ -549,9 +549,12 @@ can move none of them. The new nets, the tie nets of the used spares and the
 register's old input net are routed again, and a register net that only
 gains spare inputs keeps its wires and gains a branch from its driver. The new
 wires use Metal2 to Metal5 and V1 to V4, and are spliced into the late
-change's DEF. V0, Metal1, V5, Metal6, V6 and Metal7 keep their shapes. A V1
-via can't reach a Metal1 pin without its Metal1 cover, and each cover lies
-inside a pin of its own net, so the Metal1 mask is unchanged.
+change's DEF. V0, V5, Metal6, V6 and Metal7 keep their shapes. Every pin of
+the library's cells is on Metal1, so each rerouted net lands a new V1 via on a
+spare's pin, and that via has a cover on Metal1. Each cover lies inside a pin
+of its own net, so the merged Metal1 geometry is unchanged. A metal respin of
+this change therefore needs the masks V1, M2, V2, M3, V3, M4, V4 and M5, and
+no other.
 
 .. list-table::
    :header-rows: 1
@@ -564,13 +567,14 @@ inside a pin of its own net, so the Metal1 mask is unchanged.
      - The ring's unit testbench ``npu_ring_clear``, the block run
        ``+test=clear_overrun`` of the extra testbench, and
        ``make metal-tests-fail-eco``
-   * - Cells, fill, pins, outline and clock tree unchanged, and the listed
-       layers unchanged
+   * - Cells, fill, pins, outline and clock tree unchanged, and V0, V5,
+       Metal6, V6 and Metal7 unchanged
      - The sign-off command's frozen check against the late change's DEF,
        with goals of zero cells added, removed, moved and resized
    * - Nets rerouted equal to the change's list
      - A goal on ``nets_rerouted`` (48 on run 11's layout)
    * - Metal1 covers inside their pins
-     - ``make check-via-covers``, seen to fail on a moved via
+     - ``make check-via-covers``, seen to fail on a moved via; it runs in
+       ``make signoff-metal`` and stops it when it fails
    * - Only the listed spares connected
      - ``make check-spares``

@@ -25,14 +25,20 @@ model = ["build/metal/src/sim/fakeregfile_128x64.sv"]
 # Spare gates take the new logic, so no cell is added, removed or moved, and the base
 # layers stay as they are. The layers held, each for its reason:
 #   V0: contacts lie inside the cells, which don't change
-#   M1: the cells' pins and rails; a new V1 lands on a pin inside it
 #   V5, M6, V6, M7: the new wires stay on M2 to M5, so the upper straps, the clock
 #     trunks and the long routes keep their masks
+# Metal1 is not held. Every pin of the library's cells is on Metal1, and the change
+# connects spare cells, so every rerouted net lands a new VIA12 on a spare's pin, and
+# that via has a cover on Metal1. Metal1 changes only by those covers, each inside a
+# pin of its own net, so the merged Metal1 shapes stay those of the late change. The
+# project's own make check-via-covers shows this (it runs in make signoff-metal and
+# stops it when it fails), not this layer item. The splice refuses any new wire on
+# Metal1 and any layer outside Metal2 to Metal5 and VIA12 to VIA45.
 [frozen]
 start = "build/eco/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["V0", "M1", "V5", "M6", "V6", "M7"]
-reason = "a metal-only change on Metal2 to Metal5: cells, fill, pins, outline, the clock tree, the contact layer, Metal1 and Metal6 to Metal7 stay as the late change left them"
+layers = ["V0", "V5", "M6", "V6", "M7"]
+reason = "a metal-only change on Metal2 to Metal5: cells, fill, pins, outline, the clock tree, the contact layer and Metal6 to Metal7 stay as the late change left them; Metal1 changes only by the covers of new VIA12s inside their own pins"
 
 # No cell added, removed, moved or resized
 [[goal]]
