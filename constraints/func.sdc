@@ -1,7 +1,18 @@
 # Pisolite-NPU functional mode
 
+# Core period in ps
+# The period is an input: CORE_PERIOD_PS in the environment, which the 1.2 GHz grade's
+# make targets and sign-off configuration set to 833. Without it the period is the
+# released block's 943 ps. One core period also bounds the crossings and the reset
+# pins, in this mode and the other.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 943
+}
+
 # Core clock
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -78,16 +89,16 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 # domains, and the reset that the logic sees, assertion and release alike, comes out
 # of the two-stage synchronizer behind them. The pins are asynchronous, so only a bound
 # of one core period is kept on the wire to those clear pins, four for each pin.
-set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
 # Hold has no meaning on an asynchronous pin.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings
 # clk and ring_clk are asynchronous. Every crossing is a two-stage npu_sync or a value held
 # stable under request and acknowledge, so its wire and logic are bounded to one core period.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound applies from the ring side, for the same reason.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold between unrelated clocks has no meaning, because the synchronizers take the metastability.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Likewise from the ring side.
