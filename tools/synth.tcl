@@ -43,7 +43,12 @@ if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
 }
 
 # Build
-synthesize -stages $out_dir/stages
+# A speed grade may ask for more effort, which the released block leaves at the default.
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize -stages $out_dir/stages {*}$effort
 
 # Write results
 report_results > $out_dir/results.rpt

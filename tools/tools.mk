@@ -5,12 +5,15 @@ LAYOUT_VERSION = $(shell laypnr -version)
 EQUIVALENCE_VERSION = $(shell eqcheck --version)
 
 # Synthesis
+# SYNTH_EFFORT is empty for the released block and names the effort of a speed grade.
+SYNTH_EFFORT ?=
+
 # The constraints source the sign-off procedures for port delays, so its folder is readable.
 define run_synthesis
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=$(SIGNOFF_DIR) \
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=$(SIGNOFF_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log; \
 	test $${PIPESTATUS[0]} -eq 0
 endef
