@@ -118,15 +118,17 @@ foreach scene $scenes {
 # Time the lead of a macro at both corners
 # The cost is how far the lead strays from the middle of the window at the worse corner.
 # Parasitics follow each edit, so no new estimate is needed between tries.
-set lead_middle [expr {([lindex $macro_clock_lead 0] + [lindex $macro_clock_lead 1]) / 2.0}]
-proc lead_cost {leads} {
-    global lead_middle
-    tcl::mathfunc::max {*}[lmap lead $leads {expr {abs($lead - $lead_middle)}}]
+proc lead_middle {macro_pin} {
+    lassign [lead_window [get_full_name $macro_pin]] low high
+    expr {($low + $high) / 2.0}
+}
+proc lead_cost {leads middle} {
+    tcl::mathfunc::max {*}[lmap lead $leads {expr {abs($lead - $middle)}}]
 }
 proc measure_lead {macro_pin} {
     global scenes register_mean
     set leads [lmap scene $scenes {expr {$register_mean($scene) - [clock_arrival $macro_pin $scene]}}]
-    list [lead_cost $leads] {*}$leads
+    list [lead_cost $leads [lead_middle $macro_pin]] {*}$leads
 }
 
 # Set the tap, the gate and the delay cells of a macro
@@ -207,6 +209,7 @@ proc tune_macro {chain macro_pin candidates} {
         hang_macro $chain $net [list $fastest_gate {*}[lrepeat $stages $fastest]]
         lappend tried [list $net $distance {*}[lrange [measure_lead $macro_pin] 1 end]]
     }
+    set middle [lead_middle $macro_pin]
     set predicted {}
     foreach item $tried {
         lassign $item net distance
@@ -216,7 +219,7 @@ proc tune_macro {chain macro_pin candidates} {
                 set leads [lmap lead [lrange $item 2 end] scene $scenes {
                     expr {$lead - [tcl::mathop::+ {*}[lmap cell $cells {dict get $cell_delay $cell $scene}]]}
                 }]
-                lappend predicted [list $net $cells [expr {[lead_cost $leads] + $macro_clock_wire_price * $distance}]]
+                lappend predicted [list $net $cells [expr {[lead_cost $leads $middle] + $macro_clock_wire_price * $distance}]]
             }
         }
     }
@@ -349,7 +352,6 @@ dict for {gate iterm} $macro_pins {
 # left the window, less a guard for the repairs and routing to come, is searched again.
 # A search moves the leads of the macros on the same tap, so the rounds go on until
 # one leaves every macro where it was, five at most.
-lassign $macro_clock_lead lead_low lead_high
 for {set round 1} {$round <= 5} {incr round} {
     foreach scene $scenes {
         set register_mean($scene) [mean [dict values [pin_arrivals $registers $scene]]]
@@ -358,6 +360,7 @@ for {set round 1} {$round <= 5} {incr round} {
     dict for {inst search} $macro_search {
         lassign $search chain macro_pin candidates
         lassign [measure_lead $macro_pin] cost slow fast
+        lassign [lead_window [get_full_name $macro_pin]] lead_low lead_high
         if {min($slow, $fast) < $lead_low + $macro_clock_lead_guard || max($slow, $fast) > $lead_high - $macro_clock_lead_guard} {
             set before [lmap cell $chain {[$cell getMaster] getName}]
             lappend before [[[lindex $chain 0] findITerm CLK] getNet]

@@ -76,8 +76,6 @@ set registers [register_clock_pins $clock]
 foreach scene {slow fast} {
     set register_mean($scene) [mean [dict values [pin_arrivals $registers $scene]]]
 }
-lassign $macro_clock_lead lead_low lead_high
-set lead_middle [expr {($lead_low + $lead_high) / 2.0}]
 proc trimmed_leads {pin} {
     global register_mean
     lmap scene {slow fast} {expr {$register_mean($scene) - [clock_arrival $pin $scene]}}
@@ -117,6 +115,8 @@ foreach iterm [macro_clock_iterms $block $macro_clock_pin_names] {
         set net [[$driver findITerm A] getNet]
     }
     set leads [trimmed_leads $pin]
+    lassign [lead_window [get_full_name $pin]] lead_low lead_high
+    set lead_middle [expr {($lead_low + $lead_high) / 2.0}]
     if {[tcl::mathfunc::min {*}$leads] >= $lead_low + $macro_clock_trim_guard && [tcl::mathfunc::max {*}$leads] <= $lead_high - $macro_clock_trim_guard} {
         continue
     }

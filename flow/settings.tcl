@@ -152,6 +152,8 @@ set macro_clock_delay_cells {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_
 # wire of a hang that has no delay cell.
 set macro_clock_gate_cells {ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_R}
 set macro_clock_lead {20 40}
+# Pins with a window of their own, as pattern and window pairs; the first match counts.
+set macro_clock_lead_by_pin {}
 set macro_clock_lead_guard 4
 # After routing, a hang whose lead is this close to the window's edge is trimmed.
 set macro_clock_trim_guard 3
@@ -190,4 +192,11 @@ foreach flavor {L R SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend filler_cells ${cell}_ASAP7_75t_$flavor
     }
+}
+
+# Grade
+# A speed grade's own settings, in the file that GRADE_SETTINGS names, come last and
+# override the values above. The released block names none.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
 }

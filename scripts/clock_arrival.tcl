@@ -57,3 +57,16 @@ proc macro_clock_iterms {block pin_names} {
     }
     return $iterms
 }
+
+# Lead window of a macro clock pin
+# The first pattern of macro_clock_lead_by_pin that matches the pin's name gives its
+# window, in ps (least, most); any other pin takes macro_clock_lead.
+proc lead_window {pin_name} {
+    global macro_clock_lead macro_clock_lead_by_pin
+    foreach {pattern window} $macro_clock_lead_by_pin {
+        if {[string match $pattern $pin_name]} {
+            return $window
+        }
+    }
+    return $macro_clock_lead
+}

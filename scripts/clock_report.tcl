@@ -6,8 +6,11 @@ source [file join $script_dir clock_arrival.tcl]
 
 set stage $::env(CLOCK_STAGE)
 set report_file $::env(CLOCK_REPORT)
-set lead_window [expr {[info exists ::env(CLOCK_LEAD_WINDOW)] ? $::env(CLOCK_LEAD_WINDOW) : $macro_clock_lead}]
-lassign $lead_window lead_low lead_high
+# A window given in CLOCK_LEAD_WINDOW holds for every macro pin in place of its own.
+if {[info exists ::env(CLOCK_LEAD_WINDOW)]} {
+    set macro_clock_lead $::env(CLOCK_LEAD_WINDOW)
+    set macro_clock_lead_by_pin {}
+}
 if {[info exists ::env(CLOCK_PORT_SKEW_LIMIT)]} {
     set port_register_skew_limit $::env(CLOCK_PORT_SKEW_LIMIT)
 }
@@ -157,6 +160,7 @@ foreach clock [all_clocks] {
         foreach pin $macro_pins {
             set lead [expr {$register_mean - [clock_arrival $pin $scene]}]
             lappend leads $lead
+            lassign [lead_window [get_full_name $pin]] lead_low lead_high
             if {$scene in $judged_scenes} {
                 judge [expr {$lead >= $lead_low && $lead <= $lead_high}] \
                     [format "SRAM clock %s leads the registers by %.1f ps at %s (window %s to %s)" \
