@@ -10,7 +10,8 @@ BUILD := build
 
 # Sources
 # Packages come first, since the other files import them.
-RTL_ALL = $(sort $(shell find rtl -name '*.sv' 2>/dev/null))
+RTL_DIR ?= rtl
+RTL_ALL = $(sort $(shell find $(RTL_DIR) -name '*.sv' 2>/dev/null))
 RTL_FILES ?= $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
@@ -60,14 +61,17 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl tools/tools.mk
+# A speed grade's make names its own settings and make file, so that they are inputs of
+# every stage; the released block names none.
+GRADE_INPUTS ?=
+LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl tools/tools.mk $(GRADE_INPUTS)
 LAYOUT_SHARED := flow/stage_reports.tcl scripts/clock_arrival.tcl tools/layout_hooks.tcl
 
 # Synthesis
 synth: $(DESIGN_NETLIST)
 
 $(STAMP_DIR)/synth.sum: FORCE
-	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS))
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(GRADE_INPUTS),$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS))
 
 $(DESIGN_NETLIST): $(STAMP_DIR)/synth.sum
 	$(run_synthesis)
@@ -287,6 +291,17 @@ reset-bound-fails: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
 	grep -Eq '^FAIL  shift: .* from ring_rst_n has no bound' $(LAYOUT_DIR)/bad_reset_bound.log
 	@echo "the reset bound report rejects constraints without the bound on the reset pins"
 
+# Setup paths by unit
+# The worst setup path to each endpoint near failing on stage PATH_STAGE, grouped by
+# the units of its start and end, with a slack histogram, at SS.
+PATH_STAGE ?= 6_detail_place
+
+.PHONY: path-groups
+path-groups: $(LAYOUT_DIR)/$(PATH_STAGE).odb scripts/path_groups.tcl
+	PATH_STAGE=$(PATH_STAGE) $(call run_script,scripts/path_groups.tcl,path_groups_$(PATH_STAGE)); \
+	status=$$?; grep -Ev '^(\[|read |generated-by)' $(LAYOUT_DIR)/path_groups_$(PATH_STAGE).log \
+	    | sed -n '/^path groups: /,/^worst path /p' | head -n 60; test $$status -eq 0
+
 # Checks for every landing
 $(STAMP_DIR)/flow_checks.sum: $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/5_scan_stitch.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETUP) flow/flow_checks.tcl)
@@ -485,6 +500,7 @@ include views.mk
 # Late change
 include eco.mk
 include metal.mk
+include fast.mk
 include spares.mk
 
 # ECO synthesis
