@@ -404,7 +404,7 @@ routed-picture: $(LAYOUT_DIR)/final.def
 # Sign-off
 # Everything is built from the RTL to the GDS, and the own checks run, before the
 # sign-off command. Use make -k to have it run when an own check fails.
-signoff: signoff-frozen signoff-eco signoff-metal
+signoff: signoff-frozen signoff-eco signoff-metal signoff-fast
 
 # SIGNOFF_FLAGS passes options to both sign-off runs, such as --record to write their
 # figures to runs/signoff.csv.

@@ -96,3 +96,38 @@ FAST_PATH_STAGE ?= 6_detail_place
 
 fast-paths: $(FAST_SRC)/design.json
 	$(FAST_MAKE) path-groups PATH_STAGE=$(FAST_PATH_STAGE)
+
+# Spare groups of the grade
+# The groups come from the grade's own DEF, so every flop there must lie within reach
+# of a complete group, as in the frozen block.
+FAST_SPARES_DIR := $(FAST_DIR)/spares
+
+.PHONY: fast-check-spares fast-accumulate-slack signoff-fast
+
+fast-check-spares: $(FAST_SRC)/design.json
+	$(FAST_MAKE) $(FAST_DIR)/layout/final.def
+	@mkdir -p $(FAST_SPARES_DIR)
+	$(CHECK_SPARES) --reference $(FAST_DIR)/layout/final.def --def $(FAST_DIR)/layout/final.def --version frozen \
+	    | tee $(FAST_SPARES_DIR)/fast.rpt; test $${PIPESTATUS[0]} -eq 0
+
+# Accumulate slack of the grade on sign-off's parasitics
+fast-accumulate-slack: private LAYOUT_DIR := $(FAST_DIR)/accumulate
+fast-accumulate-slack:
+	@mkdir -p $(FAST_DIR)/accumulate
+	CORE_PERIOD_PS=$(FAST_PERIOD_PS) GRADE_SETTINGS=$(FAST_SETTINGS) REPORT_DEF=$(FAST_DIR)/layout/final.def \
+	REPORT_SPEF=$(BUILD)/signoff/$(DESIGN_TOP)_fast/parasitics/SS.spef \
+	$(call run_script,scripts/accumulate_slack.tcl,fast); \
+	status=$$?; grep -E '^(FAIL|accumulate slack)' $(FAST_DIR)/accumulate/fast.log; test $$status -eq 0
+
+# Sign-off of the grade
+# The grade's copy passes its unit benches, its layout is built to the GDS, and the
+# block's own checks run on it, before the sign-off command.
+signoff-fast: fast-unit-test fast-extra-bench fast-check-spares
+	$(FAST_MAKE) signoff-frozen SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+# Any rule of the block on the grade, as in make fast-do FAST_TARGETS="clock-report"
+FAST_TARGETS ?=
+
+.PHONY: fast-do
+fast-do: $(FAST_SRC)/design.json
+	$(FAST_MAKE) $(FAST_TARGETS)
