@@ -14,8 +14,9 @@ define top_view_inputs
 endef
 
 # Compare every version with release 1.0
-# Outline, pins, pin order, macros and port budgets must be those of the reference.
-# The ECO is compared even when the frozen block fails, so that one run reports both.
+# Outline, pins, pin order, macros and port budgets must be those of the reference. The
+# 1.2 GHz grade is compared with its own clk period in place of the reference's.
+# Every version is compared even when another fails, so that one run reports all four.
 compare-release:
 	@echo "compare-release: frozen block, $(VIEWS_ROOT)/frozen and $(LAYOUT_DIR)/final.def"
 	$(TOP_VIEW) compare --reference $(RELEASE_REFERENCE) \
@@ -29,12 +30,17 @@ compare-release:
 	$(TOP_VIEW) compare --reference $(RELEASE_REFERENCE) \
 	    $(call top_view_inputs,$(VIEWS_ROOT)/metal,$(METAL_LAYOUT_DIR)/final.def); \
 	metal=$$?; \
-	echo "compare-release: frozen block ended with $$frozen, ECO with $$eco, metal-only change with $$metal"; \
-	test $$frozen -eq 0 && test $$eco -eq 0 && test $$metal -eq 0
+	echo "compare-release: 1.2 GHz grade, $(VIEWS_ROOT)/fast and $(FAST_DIR)/layout/final.def"; \
+	$(TOP_VIEW) compare --reference $(RELEASE_REFERENCE) \
+	    $(call top_view_inputs,$(VIEWS_ROOT)/fast,$(FAST_DIR)/layout/final.def) --period func:clk=$(FAST_PERIOD_PS); \
+	fast=$$?; \
+	echo "compare-release: frozen block ended with $$frozen, ECO with $$eco, metal-only change with $$metal, grade with $$fast"; \
+	test $$frozen -eq 0 && test $$eco -eq 0 && test $$metal -eq 0 && test $$fast -eq 0
 
-# Show the comparison failing on a moved pin and on a moved macro
-# The clock pin of the frozen abstract is moved 0.144 um east, and the first partial-sum
-# macro of the frozen DEF one site east. Each must end with 1, not 2, and be named.
+# Show the comparison failing on a moved pin, a moved macro and a wrong grade period
+# The clock pin of the frozen abstract is moved 0.144 um east, the first partial-sum
+# macro of the frozen DEF one site east, and the grade is compared as if its period were
+# 800 ps. Each must end with 1, not 2, and be named.
 MOVED_PIN_DIR := $(RELEASE_CHECK_DIR)/moved_pin
 MOVED_MACRO_DEF := $(RELEASE_CHECK_DIR)/moved_macro.def
 
@@ -70,7 +76,14 @@ compare-release-fails:
 	grep -Eq '^      u_psum/g_ram\[0\]\.u_ram/u_macro: fakeregfile_128x64 [NFS]+ at [0-9.]+ [0-9.]+ where the reference has ' \
 	    $(RELEASE_CHECK_DIR)/moved_macro.rpt
 	rm -f $(MOVED_MACRO_DEF)
-	@echo "the release comparison rejects a moved clock pin and a moved partial-sum macro"
+
+	$(TOP_VIEW) compare --reference $(RELEASE_REFERENCE) \
+	    $(call top_view_inputs,$(VIEWS_ROOT)/fast,$(FAST_DIR)/layout/final.def) --period func:clk=800 \
+	    > $(RELEASE_CHECK_DIR)/wrong_period.rpt; \
+	status=$$?; cat $(RELEASE_CHECK_DIR)/wrong_period.rpt; \
+	test $$status -eq 1 || { echo "the comparison ended with $$status, not 1"; exit 1; }
+	grep -Eq '^      clock clk: period $(FAST_PERIOD_PS).0 where the reference has 800.0$$' $(RELEASE_CHECK_DIR)/wrong_period.rpt
+	@echo "the release comparison rejects a moved clock pin, a moved partial-sum macro and a grade period of 800 ps"
 
 # Write the reference
 # Run this on a build of release 1.0 only, for example with BUILD pointing at a fresh

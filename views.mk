@@ -57,12 +57,15 @@ define check_view
 	status=$${PIPESTATUS[0]}; grep -q '^views check $(1): passed$$' $(VIEW_CHECK_DIR)/$(1)$(3).log && test $$status -eq 0
 endef
 
-# Views of the frozen block, the ECO and the metal-only change
-# Each level's views are written by a make of their own, from that level's layout.
+# Views of the frozen block, the ECO, the metal-only change and the 1.2 GHz grade
+# Each level's views are written by a make of their own, from that level's layout. The
+# grade's constraints take its 833 ps period.
 views:
 	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(VIEWS_ROOT)/frozen
 	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(VIEWS_ROOT)/eco LAYOUT_DIR=$(ECO_LAYOUT_DIR)
 	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(VIEWS_ROOT)/metal LAYOUT_DIR=$(METAL_LAYOUT_DIR)
+	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(VIEWS_ROOT)/fast LAYOUT_DIR=$(FAST_DIR)/layout \
+	    CORE_PERIOD_PS=$(FAST_PERIOD_PS) GRADE_SETTINGS=$(FAST_SETTINGS)
 	$(MAKE) --no-print-directory compare-abstracts
 	$(MAKE) --no-print-directory compare-models
 	$(MAKE) --no-print-directory model-moves
@@ -120,13 +123,14 @@ level-views:
 	@ls -l $(VIEWS_DIR) | grep -v '\.log$$'
 	@echo "views: written to $(VIEWS_DIR) and checked"
 
-# Compare the ECO's and the metal-only change's abstracts with the frozen block's
+# Compare the other versions' abstracts with the frozen block's
 # The outline, the pins and the obstructions must be the same.
 ABSTRACTS := $(VIEWS_ROOT)/frozen/$(DESIGN_TOP).lef $(VIEWS_ROOT)/eco/$(DESIGN_TOP).lef
 
 compare-abstracts:
 	python3 scripts/compare_abstracts.py $(ABSTRACTS)
 	python3 scripts/compare_abstracts.py $(word 1,$(ABSTRACTS)) $(VIEWS_ROOT)/metal/$(DESIGN_TOP).lef
+	python3 scripts/compare_abstracts.py $(word 1,$(ABSTRACTS)) $(VIEWS_ROOT)/fast/$(DESIGN_TOP).lef
 
 # Show the comparison failing on an abstract with one pin moved
 compare-abstracts-fails:
@@ -167,7 +171,7 @@ views-inside-fails:
 # Compare the functional and shift models of every version and corner
 # Both sets must hold the same tables to within 1 ps. The insertion delay that ideal
 # clocks would take back out of the arcs is printed beside them.
-MODEL_VERSIONS := frozen eco metal
+MODEL_VERSIONS := frozen eco metal fast
 
 compare-models:
 	@failed=0; \
@@ -191,10 +195,10 @@ compare-models-fails:
 	@echo "the model comparison rejects a shift model with one value 5 ps off"
 
 # Report how far each port's arcs moved from one version to the next
-# Frozen block to late change, and late change to metal-only change, for each mode and
-# corner. The moves are reported, not judged; an unreadable model fails.
+# Frozen block to late change, late change to metal-only change, and metal-only change
+# to the 1.2 GHz grade, for each mode and corner. The moves are reported, not judged; an unreadable model fails.
 MODEL_MOVES_DIR := $(VIEWS_ROOT)/model_moves
-MODEL_STEPS := frozen:eco eco:metal
+MODEL_STEPS := frozen:eco eco:metal metal:fast
 
 model-moves:
 	@mkdir -p $(MODEL_MOVES_DIR)

@@ -584,8 +584,16 @@ def describe_budget(reference, other):
     return f"{'; '.join(new) or 'no delay'} where the reference has {'; '.join(gone) or 'no delay'}"
 
 
-def compare(reference, view, layout_view):
+def compare(reference, view, layout_view, periods=()):
     results = []
+
+    # Take the periods of a speed grade into the reference, which keeps every other figure
+    for mode, clock, period in periods:
+        clocks = reference["budgets"].get(mode, {}).get("clocks", {})
+        if clock not in clocks:
+            raise Unreadable(f"--period names clock {clock} in mode {mode}, which the reference lacks")
+        print(f"note  {mode} clock {clock}: period {period} in place of the reference's {clocks[clock]['period']}")
+        clocks[clock]["period"] = period
 
     def report(passed, text):
         if passed:
@@ -756,6 +764,13 @@ def mode_path(text):
     return mode, path
 
 
+def mode_period(text):
+    match = re.fullmatch(r"(\w+):(\w+)=([0-9.]+)", text)
+    if not match:
+        raise argparse.ArgumentTypeError(f"{text!r} is not MODE:CLOCK=PERIOD")
+    return match.group(1), match.group(2), float(match.group(3))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("action", choices=("generate", "compare"))
@@ -765,6 +780,8 @@ def main():
                         help="written constraints of one mode, as MODE=PATH")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for the macro masters")
     parser.add_argument("--reference", help="reference to compare with")
+    parser.add_argument("--period", type=mode_period, action="append", default=[],
+                        help="a speed grade's own clock period, as MODE:CLOCK=PERIOD, compared in place of the reference's")
     parser.add_argument("--out", help="reference to write")
     parser.add_argument("--commit", help="commit of the build that the reference is generated from")
     parser.add_argument("--build", help="build folder, for the input names written to the reference")
@@ -786,7 +803,7 @@ def main():
                                  f"{', '.join(sorted(reference['budgets']))}")
         view, layout_view = build_view(options)
         if options.action == "compare":
-            return compare(reference, view, layout_view)
+            return compare(reference, view, layout_view, options.period)
         return generate(options, view, layout_view)
     except (OSError, Unreadable, subprocess.CalledProcessError) as error:
         print(f"FAIL  input cannot be read: {error}")
