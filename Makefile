@@ -55,10 +55,12 @@ include tools/sim.mk
 
 # Stamp the content of a stage's inputs
 # The stamp file changes only when that content does, so a fresh checkout redoes nothing.
+# Each run writes a file of its own first, so that two makes that stamp the same stage at
+# once, as CI's two groups do, never share one.
 define content_stamp
 	@mkdir -p $(STAMP_DIR)
-	@{ sha256sum $(1); echo '$(strip $(2))'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(strip $(2))'; } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # A speed grade's make names its own settings and make file, so that they are inputs of
@@ -156,6 +158,15 @@ $(BUILD)/equivalence_routed/passed: $(LAYOUT_DIR)/final.v $(DESIGN_NETLIST)
 	touch $@
 
 equivalence-routed: $(BUILD)/equivalence_routed/passed
+
+# Prove the synthesized netlist equal to the RTL
+$(BUILD)/equivalence_synth/passed: EQUIV_DIR := $(BUILD)/equivalence_synth
+$(BUILD)/equivalence_synth/passed: $(DESIGN_NETLIST)
+	$(call run_equivalence,$<)
+	touch $@
+
+.PHONY: equivalence-synth
+equivalence-synth: $(BUILD)/equivalence_synth/passed
 
 # Clock report
 # Insertion delay, skew, the lead of the SRAM clocks and the skew of the port registers,
@@ -376,7 +387,24 @@ ECO_SIGNOFF_CONFIG := signoff/pisolite_npu_eco.toml
 eco-function: eco-unit-test eco-tests-fail-frozen
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_eco_function
 
-ci: model-test unit-test unit-gate-fails signoff-function ci-flow check-floorplan-fails check-utilization-fails signoff-early eco-function metal-function
+CI_BLOCK := model-test unit-test unit-gate-fails signoff-function ci-flow check-floorplan-fails check-utilization-fails \
+    signoff-early eco-function metal-function
+CI_GRADE_THREADS ?= 4
+
+.PHONY: ci-block
+ci-block: $(CI_BLOCK)
+
+# Run the block's jobs and the 1.2 GHz grade's side by side
+# The patched copies are made first, so that the two makes only read them. Each line
+# of output carries the name of its group.
+ci:
+	$(MAKE) --no-print-directory eco-source metal-source fast-source
+	@echo "ci: the block's jobs and the grade's jobs side by side"
+	@(set -o pipefail; $(MAKE) --no-print-directory ci-block 2>&1 | sed -u 's/^/block: /') & block=$$!; \
+	(set -o pipefail; $(MAKE) --no-print-directory ci-fast THREADS=$(CI_GRADE_THREADS) 2>&1 | sed -u 's/^/grade: /') & grade=$$!; \
+	wait $$block; block_status=$$?; wait $$grade; grade_status=$$?; \
+	echo "ci: the block's jobs ended with $$block_status, the grade's with $$grade_status"; \
+	test $$block_status -eq 0 && test $$grade_status -eq 0
 
 # Layout picture
 # Cells are drawn only from 0.25 um a pixel down, and their outlines fill the image with
@@ -501,6 +529,7 @@ include views.mk
 include eco.mk
 include metal.mk
 include fast.mk
+include fast_tests.mk
 include spares.mk
 
 # ECO synthesis

@@ -120,9 +120,10 @@ fast-accumulate-slack:
 	status=$$?; grep -E '^(FAIL|accumulate slack)' $(FAST_DIR)/accumulate/fast.log; test $$status -eq 0
 
 # Sign-off of the grade
-# The grade's copy passes its unit benches, its layout is built to the GDS, and the
-# block's own checks run on it, before the sign-off command.
-signoff-fast: fast-unit-test fast-extra-bench fast-check-spares
+# The grade's copy passes its unit benches, which catch every mutant of its token
+# copies, its layout is built to the GDS, and the block's own checks run on it, before
+# the sign-off command.
+signoff-fast: fast-unit-test fast-unit-mutants fast-extra-bench fast-check-spares
 	$(FAST_MAKE) signoff-frozen SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 # Any rule of the block on the grade, as in make fast-do FAST_TARGETS="clock-report"
@@ -131,3 +132,11 @@ FAST_TARGETS ?=
 .PHONY: fast-do
 fast-do: $(FAST_SRC)/design.json
 	$(FAST_MAKE) $(FAST_TARGETS)
+
+# Jobs of the grade in CI
+# Its copy's tests and bench, its synthesis, the proof of that netlist against the
+# copy's RTL, and the early sign-off of its constraints on that netlist.
+.PHONY: ci-fast
+ci-fast: fast-function
+	$(FAST_MAKE) synth equivalence-synth
+	signoff run $(FAST_SIGNOFF_CONFIG) --early $(FAST_DIR)/synth/$(DESIGN_TOP).v
