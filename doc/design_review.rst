@@ -358,7 +358,8 @@ change again on that layout, and makes ``commit_overrun`` write-one-to-clear
 as a metal-only change on the late change's routed database. Working the
 changes through the make rules, the router's incremental mode and the spare
 groups before the runs showed five faults (H1 to H5). Comparing the three
-versions' timing models after the runs showed a sixth (H6).
+versions' timing models after the runs showed a sixth (H6), and the metal-only
+change's open sign-off item a seventh (H7).
 
 .. list-table::
    :header-rows: 1
@@ -452,3 +453,73 @@ versions' timing models after the runs showed a sixth (H6).
        Metal1 or outside Metal2 to Metal5 and VIA12 to VIA45
      - Sign-off's ``frozen`` and ``make check-via-covers`` with ``make
        check-via-covers-fails`` (run 13)
+
+Release 1.3
+-----------
+
+Release 1.3 adds a second grade of the block, ``pisolite_npu_fast``, which
+runs ``clk`` at 833 ps in the released outline with the released pins and
+port budgets. Its plan was read against the requirements, the records and
+sources of release 1.2 and the grade's locked limits, and five faults were
+found (I1 to I5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The saturating accumulate at 833 ps starts near -67 ps. The plan
+       kept the early clock on every SRAM, but the partial-sum write data
+       comes from the adders, not from a register, so the lead is taken from
+       that path, and the flow held back 100 ps on it for a change that is
+       already in the grade's RTL
+     - serious
+     - No accumulate margin in the grade. The partial-sum write clocks
+       arrive 0 to 20 ps after the mean register arrival, the read clocks
+       keep their lead, and hold buffers meet the write pins' hold. The
+       ``sum_in`` registers lie in the partial-sum channel beside the adders
+     - The grade's sign-off timing (setup +38.9 ps at SS) and ``make
+       fast-accumulate-slack`` on sign-off's parasitics (+78.0 ps at the
+       write pins, +55.1 ps at ``sum_in``), run 14
+   * - I2
+     - The outline is fixed. The band held 61.2% of its 62% and a pipeline
+       stage in the requantizer would add about 100 um², before any growth
+       from synthesis at 833 ps, and the floorplan stops above 62%
+     - serious
+     - The trial measures the 833 ps netlist before any patch. Flop-free
+       fixes come first, logic beside the macros may move to the channels,
+       and the band bound may rise for the grade alone with the congestion
+       map as its reason
+     - The trial's band (64.8% before the patches, 61.7% planned and 61.9%
+       placed after them, without raising the bound), run 14
+   * - I3
+     - The locked crossing bound of 0.833 ns has no mode, so it binds in
+       ``shift``, where the constraints wrote 943 ps as a literal
+     - moderate
+     - One parameter for the bound in both modes' constraints,
+       ``CORE_PERIOD_PS``: 943 ps for the released versions, 833 ps for the
+       grade
+     - The grade's early sign-off, which reads the bound at 0.833 ns in
+       ``func`` and ``shift`` (run 14)
+   * - I4
+     - The grade draws more power through the same supply pins, so the chip
+       top's grid IR drop over the block rises, while the requirements share
+       the IR limit between levels. The plan had also counted the leakage
+       twice
+     - moderate
+     - The integration notes give the grade's power and supply current and
+       ask the chip top to run its grid IR and power checks again
+     - The integration notes and the grade's power and IR items (106.2 mW,
+       1.55%, run 14)
+   * - I5
+     - CI aims at 20 minutes and takes 26 today. The grade's jobs would
+       lengthen it further
+     - lesser
+     - The grade's CI jobs run beside the block's, and the measured time is
+       given in the README with any overrun and its cause
+     - The measured CI run (README)

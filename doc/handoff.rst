@@ -104,6 +104,25 @@ signoff-metal``). A metal respin that takes the ECO's masks to the metal-only
 change needs new masks for V1, M2, V2, M3, V3, M4, V4 and M5 only; the
 Metal1 geometry is unchanged.
 
+The 1.2 GHz grade
+-----------------
+
+The grade ``pisolite_npu_fast`` runs ``clk`` at 833 ps and replaces the
+943 ps block at the chip top: ``make compare-release`` holds its outline,
+pins with their layers, places and order, macros and port budgets to release
+1.0's, with its own ``clk`` period. ``make views`` writes its views to
+``build/views/fast`` from ``build/fast/layout``, with the constraints at
+833 ps, so ``make fast-gds`` and the grade's routed netlist
+(``make fast-do FAST_TARGETS=routed-netlist``) must have run first.
+
+Its layout is new, so every timing arc is new. Against the metal-only change
+of release 1.2.1, ``make model-moves`` on run 14's layout finds every port's
+arcs moved by more than 1 ps. The largest moves at SS are output transitions
+(``scan_out`` 311.4 ps, ``m_axis_tdata`` 179.0 ps), setup times (``scan_in``
+179.3 ps, ``s_axis_tdata`` 129.6 ps, ``cam_in_addr`` 120.0 ps) and the
+clock-to-output of ``ring_out_valid`` from ``ring_clk`` (119.6 ps). Time the
+chip top again with the grade's own models, never with the 943 ps block's.
+
 Views
 -----
 

@@ -209,3 +209,27 @@ The change is made in metal alone. From the ECO's masks, a respin needs new
 masks for V1, M2, V2, M3, V3, M4, V4 and M5; the Metal1 geometry stays the
 ECO's, because each new V1 via's Metal1 cover lies inside a pin of its own
 net (``make check-via-covers``).
+
+The 1.2 GHz grade
+-----------------
+
+The grade ``pisolite_npu_fast`` is the block with the late change and the
+metal-only change in its RTL, laid out again to run ``clk`` at 833 ps
+(1.2 GHz) at SS. It has the outline, pins, pin order, port names and port
+budgets of the 943 ps block, so it drops into the same place at the chip
+top. Three things change there:
+
+* Clock: ``clk`` runs at 833 ps. ``ring_clk`` and the shift mode stay at
+  10 ns, and the crossings and reset pins are bounded by 833 ps.
+* Timing models: use the grade's own (``build/views/fast``). Its arcs moved
+  by up to 311 ps from release 1.2.1's (``doc/handoff.rst``), so run the
+  chip top's setup and hold again with them.
+* Power and supply current: on the sustained workload at TT the grade draws
+  106.2 mW, against 100.9 mW for the metal-only change of release 1.2.1, so
+  about 152 mA enter the supply pins at 0.7 V, against 144 mA. The grade's
+  ceiling is 115 mW (164 mA). Static IR drop inside the block is 1.55%
+  (run 14). Run the chip top's grid IR and power checks again with these
+  figures, since the IR limit is shared between the levels.
+
+All figures of the grade come from run 14, a layout of the working build,
+not yet from a release run.

@@ -578,3 +578,78 @@ no other.
        ``make signoff-metal`` and stops it when it fails
    * - Only the listed spares connected
      - ``make check-spares``
+
+Speed grade at 1.2 GHz
+----------------------
+
+A second grade of the block, ``pisolite_npu_fast``, runs ``clk`` at 833 ps
+(1.2 GHz) at SS. It is a new tape-out of the same block in the same outline,
+with the same pins, pin order, port names and port budgets, so that it
+replaces the 943 ps block at the chip top. Every rule of this specification
+holds for it, with 833 ps in place of 943 ps.
+
+Function
+~~~~~~~~
+
+The grade behaves exactly as the metal-only change: its RTL is the released
+RTL with the late change's and the metal-only change's patches applied, so
+the accumulate saturates and ``commit_overrun`` clears on a write. The
+grade's own patches, in ``fast/``, come after those in its copy
+``build/fast/src``. They change timing, not function, and no cycle rule
+moves: the camera bus still takes exactly two cycles, each partial-sum word is
+still written at most four cycles after its read, the accumulate still runs
+in one cycle, and the throughput figure is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Patch
+     - Change and reason
+   * - ``0_grade_copy``
+     - The copy's own paths and the 833 ps clock in its ``design.json``
+   * - ``1_token_copies``
+     - Each requantizer lane of the output stage selects its bias,
+       multiplier and shift record by its own copy of the token's ``half``
+       bit, one register for each lane and stage, loaded as the token is.
+       Before it, one register drove the selects of all eight lanes through
+       four buffers, 89 ps at SS on the placed trial, and 37 ps after it
+       (run 14). The copies also took 78 um² off the synthesized netlist,
+       because the lanes no longer need large cells to drive the shared net.
+       24 flip-flops are added
+
+Timing budget at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Against 943 ps every cycle has 110 ps less. The partial-sum accumulate has
+833 ps less 28 ps of uncertainty, about 60 ps of clock to output and 55 ps
+of macro setup, which leaves about 690 ps for the adder, the saturation and
+the wires when the write clock arrives with the registers. The grade's flow
+keeps no accumulate margin, because the saturating accumulate is already in
+its RTL.
+
+The write data of the partial-sum macros comes from the adders, not from a
+register, so an early write clock would take its lead from that one cycle.
+In the grade the write clock (``wclk``) of each partial-sum macro arrives at
+or after the mean register arrival, 0 to 20 ps later, at SS and FF. Its read
+clock and every other SRAM clock keep the lead of 20 to 40 ps. The write
+pins' hold of 55 ps (derated) plus 8 ps of uncertainty is then met by hold
+buffers in the partial-sum channel. The port registers stay within 30 ps of
+the mean arrival, which is tighter than 5% of 833 ps (41.7 ps).
+
+The port budgets are the same absolute delays as in the 943 ps block, so the
+inside of each port path has less time: 425 ps for the stream inputs and
+outputs, 335 ps for the camera bus inputs and 380 ps for its outputs. The
+camera bus keeps one cycle, about 700 ps after clock to output, setup and
+skew, for the same 190 um of buffered wire. The crossings and the reset pins
+are bounded by one core period, 833 ps, in both modes.
+
+Synthesis runs at high effort for the grade. At the default effort the
+833 ps netlist with the token copies takes 6,945 um², a starting utilization
+of 55.3%, and at high effort 6,795 um² (54.3%) for the same estimated
+timing. The band then starts at 62.4% of its rows if the channels start at
+40%. The channels hold the logic beside the macros by its data flow (the
+read-data and input registers, the accumulate and the output stage's
+``sum_in`` registers, which placement puts in the partial-sum channel), and
+the grade plans them at 42%, as the placement shows them at 45%. The band
+then starts at 61.7%, under its 62%.
