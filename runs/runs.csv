@@ -11,3 +11,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 10,2026-12-22,dc298c2,clean rebuild and release runs,41.0,0,7.2,0,0,7818,10_release_1_1.rst
 11,2026-12-22,558f619,clean rebuild and release runs,41.6,0,8.6,0,0,7856,11_release_1_2.rst
 12,2026-12-23,0ead206,measurements on the release 1.2 build,,,,,,,12_release_1_2_measurements.rst
+13,2026-12-23,9de2a9f,clean rebuild and release runs,41.6,0,8.6,0,0,7856,13_release_1_2_1.rst
+14,2026-12-23,260aad1,grade at 833 ps: trial and first full layout,38.9,0,4.3,2,0,7998,14_fast_trial_and_layout.rst
