@@ -34,6 +34,23 @@ pisolite_npu_eco,synth_cells,47559
 pisolite_npu_eco,tile_cycles_at_slice_width_4,5500.5
 pisolite_npu_eco,timed_endpoints,37748
 pisolite_npu_eco,wire_length_um,409628
+pisolite_npu_fast,bench_slice_width,2
+pisolite_npu_fast,bench_tile_cycles,11001
+pisolite_npu_fast,cell_area_um2,7997.89
+pisolite_npu_fast,core_area_um2,27436.5
+pisolite_npu_fast,die_area_um2,27549.9
+pisolite_npu_fast,die_aspect,1.6
+pisolite_npu_fast,excepted_endpoints,280
+pisolite_npu_fast,exceptions,14
+pisolite_npu_fast,hold_slack_ns,0.00432
+pisolite_npu_fast,max_delays_ns,0.833
+pisolite_npu_fast,period_ns,0.833
+pisolite_npu_fast,power_mw,106.21
+pisolite_npu_fast,setup_slack_ns,0.0389
+pisolite_npu_fast,synth_cells,46902
+pisolite_npu_fast,tile_cycles_at_slice_width_4,5500.5
+pisolite_npu_fast,timed_endpoints,37844
+pisolite_npu_fast,wire_length_um,413601
 pisolite_npu_metal,bench_slice_width,2
 pisolite_npu_metal,bench_tile_cycles,11001
 pisolite_npu_metal,cell_area_um2,7934.71

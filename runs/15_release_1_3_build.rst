@@ -1,0 +1,80 @@
+Release 1.3: the clean build
+============================
+
+Run ``15`` is the clean build of release 1.3. A fresh clone of ``821750e``
+beside the locked limits, with an empty build folder, ran::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--record
+
+It rebuilt the three released versions and the 1.2 GHz grade from the RTL
+to the GDS, ran the project's own checks and the four sign-offs one after
+the other, and took 2 h 45 min. It shared the machine throughout with the
+release runs of 1.2.1 and 1.3 and, for its first hour, with CI (load
+average up to 30 on 15 cores).
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Level
+     - ``make signoff``
+     - Release run
+   * - ``pisolite_npu``
+     - ``SIGNOFF PASS``, 28 passed
+     - ``SIGNOFF PASS``, 29 passed, ``lock`` and ``record`` passing
+   * - ``pisolite_npu_eco``
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 30 passed, ``lock`` and ``record`` passing
+   * - ``pisolite_npu_metal``
+     - ``SIGNOFF PASS``, 29 passed
+     - not run yet
+   * - ``pisolite_npu_fast``
+     - ``SIGNOFF PASS``, 28 passed (``record`` writes its row)
+     - not run yet
+
+The released versions did not move
+-----------------------------------
+
+The 1.3 checkout takes the core period as an input of the constraints,
+reads the SRAM clock lead of each pin from its own window, and lets a grade
+set the synthesis effort and its own settings. None of these is set for the
+released versions, and their final DEFs have the SHA-256 digests of release
+1.2.1's build (run 13)::
+
+    c4277d7263529c1e62ab83ca8fd555146b9c09086238f226ffacf32b7c7800d5  layout/final.def
+    320ffbd2757ec3a64f5a32726346a96e3d68c9ddf96fb8af7606ec9ecdc4f2a1  eco/layout/final.def
+    323c784f3c0ad52e9b8591f28aea8716bd9687cd5c761a3fee60309f199a08fd  metal/layout/final.def
+
+``--record`` wrote the same figures for the three versions as in run 13, so
+their rows of ``runs/signoff.csv`` did not change, and added the grade's 17
+rows. The grade's final DEF has the digest of run 14's layout in the working
+build (``225761121ebd...``), and its figures are those of run 14: setup
++38.9 ps at SS, hold +4.3 ps at FF, 106.21 mW, 1.545% IR drop, 52,963
+placed cells.
+
+Still to run
+------------
+
+The release runs of the metal-only change and the grade, on this build with
+the grade's rows committed. Release 1.3 is not made until they pass.
+
+Views
+-----
+
+``make views`` wrote and checked the views of all four levels, and then
+stopped at ``make compare-models``: the grade's functional and shift models
+at SS differ by 4.39 ps in ``clk``'s ``minimum_period`` (limit 1 ps), while
+TT, FF and the three released versions agree to within 0.09 ps::
+
+    compare-models: fast SS
+    FAIL  functional and shift models agree to 4.39 ps (limit 1.0 ps), at clk/clk/minimum_period//fall_constraint
+    compare-models: 1 comparisons failed
+
+The cause was not found yet, so this stays open. ``make compare-release
+compare-release-fails model-moves`` then ran on their own. All four levels
+match release 1.0 in all 8 groups, the grade with its own ``clk`` period,
+and the planted cases fail as they must. From the metal-only change to the
+grade every port's arcs move, by up to 311.4 ps at SS.
