@@ -30,7 +30,7 @@ Verdicts
      - ``SIGNOFF PASS``, 30 passed, ``lock`` and ``record`` passing
    * - ``pisolite_npu_metal``
      - ``SIGNOFF PASS``, 29 passed
-     - not run yet
+     - ``SIGNOFF PASS``, 30 passed, ``lock`` and ``record`` passing
    * - ``pisolite_npu_fast``
      - ``SIGNOFF PASS``, 28 passed (``record`` writes its row)
      - not run yet
@@ -58,8 +58,8 @@ placed cells.
 Still to run
 ------------
 
-The release runs of the metal-only change and the grade, on this build with
-the grade's rows committed. Release 1.3 is not made until they pass.
+The grade's release run, on this build with its rows committed. Release 1.3
+is not made until it passes.
 
 Views
 -----
