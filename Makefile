@@ -391,7 +391,7 @@ eco-function: eco-unit-test eco-tests-fail-frozen
 # (model, unit benches, sign-off's bench, coverage and mutants, and the patched copies'
 # benches) and the flow group (synthesis and placement with their checks, the equivalence
 # proof and the early sign-off).
-CI_FUNCTION := model-test unit-test unit-gate-fails signoff-function eco-function metal-function
+CI_FUNCTION := model-test unit-test unit-gate-fails route-overflow-fails signoff-function eco-function metal-function
 CI_FLOW := ci-flow check-floorplan-fails check-utilization-fails signoff-early
 CI_BLOCK := $(CI_FUNCTION) $(CI_FLOW)
 CI_FLOW_THREADS ?= 6
@@ -457,9 +457,31 @@ signoff-frozen: $(LAYOUT_DIR)/final.gds $(CLOCK_REPORT) $(RESET_BOUND_REPORT) $(
 
 # Own checks of the routed layout
 # The scan shift and reset runs take the routed netlist, and equivalence proves it.
-own-checks: $(LAYOUT_DIR)/final.v equivalence-routed
+own-checks: $(LAYOUT_DIR)/final.v equivalence-routed route-overflow
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(LAYOUT_DIR)/final.v SCAN_REPORT=$(LAYOUT_DIR)/scan_chains_restitched.rpt
 	$(MAKE) --no-print-directory reset-x NETLIST=$(LAYOUT_DIR)/final.v
+
+# Global route overflow
+# Detailed routing starts from the routes of the global route stage's last update, so
+# that update's congestion table must show no overflow on any layer. The planted logs
+# show the check failing on an update that overflows, on a log with the first route's
+# table alone, and on a table without its Total row.
+route-overflow: $(LAYOUT_DIR)/8_global_route.odb
+	python3 scripts/route_overflow.py --log $(LAYOUT_DIR)/global_route.log
+
+ROUTE_OVERFLOW_CASES := update_overflow:'FAIL  route overflow: the update.s routes overflow on M6' \
+    first_route_only:'FAIL  route overflow: 1 congestion tables' no_total:'FAIL  route overflow: line [0-9]+: a congestion table without its Total row'
+route-overflow-fails:
+	@for item in $(ROUTE_OVERFLOW_CASES); do \
+	    name=$${item%%:*}; expected=$${item#*:}; \
+	    output=$$(python3 scripts/route_overflow.py --log tests/cases/route_overflow/$$name.log); status=$$?; \
+	    echo "$$output"; \
+	    test $$status -eq 1 || { echo "route-overflow-fails: $$name exited with $$status, not 1"; exit 1; }; \
+	    echo "$$output" | grep -Eq "$$expected" || { echo "route-overflow-fails: $$name gave no '$$expected'"; exit 1; }; \
+	done
+	@echo "the route overflow check rejects each planted log"
+
+.PHONY: route-overflow route-overflow-fails
 
 # Mutant proofs
 # Each surviving mutant is a patch of the frozen RTL. Its array and the original are

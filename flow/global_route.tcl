@@ -48,7 +48,10 @@ unset_dont_use $hold_delay_cells
 repair_missed_hold $hold_margin
 set_dont_use $hold_delay_cells
 detailed_placement
-global_route -end_incremental -congestion_report_file $layout_dir/8_congestion_repaired.rpt
+# The update prints its congestion table by layer: this route, not the first one, is the
+# one detailed routing starts from. Its report file keeps the first route's markers when
+# the update adds none, so the table in the log is what tells its overflow.
+global_route -end_incremental -congestion_report_file $layout_dir/8_congestion_repaired.rpt -verbose
 unset_clock_uncertainty -setup $accumulate_clock_pins
 
 # Report timing
