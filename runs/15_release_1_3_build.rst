@@ -33,7 +33,7 @@ Verdicts
      - ``SIGNOFF PASS``, 30 passed, ``lock`` and ``record`` passing
    * - ``pisolite_npu_fast``
      - ``SIGNOFF PASS``, 28 passed (``record`` writes its row)
-     - not run yet
+     - ``SIGNOFF PASS``, 29 passed, ``lock`` and ``record`` passing
 
 The released versions did not move
 -----------------------------------
@@ -55,11 +55,36 @@ build (``225761121ebd...``), and its figures are those of run 14: setup
 +38.9 ps at SS, hold +4.3 ps at FF, 106.21 mW, 1.545% IR drop, 52,963
 placed cells.
 
-Still to run
-------------
+The grade's release run
+-----------------------
 
-The grade's release run, on this build with its rows committed. Release 1.3
-is not made until it passes.
+With the grade's rows committed (``0ee8689``), ``signoff run
+signoff/pisolite_npu_fast.toml --release`` on this build took 19 min 45 s
+(peak resident memory 7.0 GB)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 413 s
+    PASS  corners      11 of 11 items passed, 434 s
+    PASS  routing      5 of 5 items passed, 717 s
+    PASS  mutants      2 of 2 items passed, 874 s
+    PASS  power        4 of 4 items passed, 979 s
+    PASS  ir           2 of 2 items passed, 1066 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pisolite_npu_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With it, all four configurations pass their release runs on one clean
+build, and release 1.3 is commit ``821750e``, the commit of this build.
+The grade's figures are those of run 14 (``14_fast_trial_and_layout.rst``,
+section "Sign-off"), since the layout is the same.
+
+``make fast-do FAST_TARGETS="picture routed-picture"`` on this build drew
+the grade's placed and routed layout (``runs/images/pisolite_npu_fast_placed.png``
+and ``runs/images/pisolite_npu_fast_routed.png``).
+
+.. image:: images/pisolite_npu_fast_routed.png
+   :width: 480
+   :alt: The grade's routed layout: the macro wall along the south edge, the logic band above
 
 Views
 -----
@@ -73,7 +98,8 @@ TT, FF and the three released versions agree to within 0.09 ps::
     FAIL  functional and shift models agree to 4.39 ps (limit 1.0 ps), at clk/clk/minimum_period//fall_constraint
     compare-models: 1 comparisons failed
 
-The cause was not found yet, so this stays open. ``make compare-release
+Run 16 (``16_grade_models_and_route.rst``) traces what the attribute
+follows; the comparison still fails, and stays open. ``make compare-release
 compare-release-fails model-moves`` then ran on their own. All four levels
 match release 1.0 in all 8 groups, the grade with its own ``clk`` period,
 and the planted cases fail as they must. From the metal-only change to the
