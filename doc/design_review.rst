@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work started, by reviewers who had no
-part in it and worked from the requirements and the plan alone. They worked
-concrete cases through it and reported the faults they could show. A second
-reading of the plan later added cases C1 to C6. The table keeps each failing
+The plan was reviewed before design work started, from the requirements
+and the plan alone, by working concrete cases through it; the review lists
+the faults that those cases show. A second reading of the plan later added
+cases C1 to C6. The table keeps each failing
 case, its severity, the fix and the test or run that covers it. Where the
 covering run has not been made yet, the last column says so.
 
@@ -188,11 +188,10 @@ Late change
 -----------
 
 The plan of the saturating accumulate (the specification's Late change
-section) was reviewed before the RTL patch by a reviewer with no part in
-it, who worked from the requirements and the specification alone. The
-reviewer worked overflow at both ends, the first slice's clear, the last
-slice's output, scan, the write after its read and the ECO conditions
-through the plan.
+section) was reviewed before the RTL patch, from the requirements and the
+specification alone. The review worked overflow at both ends, the first
+slice's clear, the last slice's output, scan, the write after its read and
+the ECO conditions through the plan.
 
 .. list-table::
    :header-rows: 1
@@ -522,4 +521,5 @@ found (I1 to I5).
      - lesser
      - The grade's CI jobs run beside the block's, and the measured time is
        given in the README with any overrun and its cause
-     - The measured CI run (README)
+     - The measured CI run: 17 min 55 s on a clean clone of ``bb98550``,
+       with the block's jobs in two groups beside the grade's (run 16, README)

@@ -123,6 +123,24 @@ arcs moved by more than 1 ps. The largest moves at SS are output transitions
 clock-to-output of ``ring_out_valid`` from ``ring_clk`` (119.6 ps). Time the
 chip top again with the grade's own models, never with the 943 ps block's.
 
+The grade's two SS models differ in one attribute, the ``minimum_period`` of
+``clk``: 833.00 ps in the functional model and 837.39 ps in the shift model,
+so ``make compare-models`` fails there (run 16); every other table of the two
+agrees to within 0.32 ps, and TT and FF agree to within 1 ps. The layout
+tool's model writer derives that attribute by a method that its help does
+not give. Written from the functional constraints at other ``clk`` periods
+on the same database, it reads 806.38 ps at 800 ps, the period itself less
+0.003 ps from 820 to 836 ps, and 837.39 ps from 840 ps up; the shift model,
+whose ``clk`` runs at 10 ns, reads 837.39 ps. It grows with the clock
+uncertainty and the timing derates (790.81 ps with the derates left out).
+The same session's ``report_clock_min_period`` gives 806.38 ps for ``clk``
+in both modes, and sign-off times the grade at 833 ps with +38.9 ps of setup
+at SS. The grade's functional model therefore carries no period margin in
+that attribute: a chip top that checks the minimum period from the models
+reads 833.00 ps against its 833 ps clock in ``func`` and 837.39 ps against
+10 ns in ``shift``. Take the grade's period from its sign-off, not from that
+attribute.
+
 Views
 -----
 
@@ -202,8 +220,9 @@ was not made again for 1.1. The scan flops of the cell library check setup
 and hold on their data and scan inputs whatever the scan enable is, so the
 case analysis on ``scan_en`` removes no arc in either mode. Both sets
 therefore hold arcs for every data port, and ``shift.sdc`` budgets every such
-port too. The ``minimum_period`` on ``clk`` follows the functional paths in
-both sets, and it is far below the 10 ns shift period.
+port too. In the 943 ps versions the ``minimum_period`` on ``clk`` is the
+same in both sets, and far below the 10 ns shift period; the grade's two
+sets differ there (section "The 1.2 GHz grade").
 
 The models contain the block's clock insertion delay (``min_clock_tree_path``
 and ``max_clock_tree_path``). Time the top with propagated clocks. With
