@@ -67,8 +67,10 @@ views:
 	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(VIEWS_ROOT)/fast LAYOUT_DIR=$(FAST_DIR)/layout \
 	    CORE_PERIOD_PS=$(FAST_PERIOD_PS) GRADE_SETTINGS=$(FAST_SETTINGS)
 	$(MAKE) --no-print-directory compare-abstracts
-	$(MAKE) --no-print-directory compare-models
-	$(MAKE) --no-print-directory model-moves
+	@# Both comparisons run, and either failing fails the views
+	@failed=; $(MAKE) --no-print-directory compare-models || failed="$$failed compare-models"; \
+	$(MAKE) --no-print-directory model-moves || failed="$$failed model-moves"; \
+	test -z "$$failed" || { echo "FAIL  views: failed:$$failed"; exit 1; }
 
 # The layout is not rebuilt here. Its files must be in place from make gds routed-netlist,
 # and for the ECO from make eco-gds and its netlist.
