@@ -78,6 +78,41 @@ build, and release 1.3 is commit ``821750e``, the commit of this build.
 The grade's figures are those of run 14 (``14_fast_trial_and_layout.rst``,
 section "Sign-off"), since the layout is the same.
 
+The worst setup paths of ``clk`` at SS in the grade's release sign-off
+(``timing/func/SS/setup.rpt``) all lie in the arithmetic, each within 2 ps
+of the worst:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - From
+     - To
+     - Slack, ps
+   * - ``u_expand/exp_mult[1][8]``
+     - ``u_expand/g_lane[1].u_requant/product_high[25]``
+     - +38.9
+   * - ``u_depthwise/dw_mult[0][11]``
+     - ``u_depthwise/g_lane[0].u_requant/product_high[22]``
+     - +39.5
+   * - ``u_depthwise/product[1][3][0]``
+     - ``u_depthwise/total[1][14]``
+     - +39.7
+   * - ``u_expand/exp_mult[0][3]``
+     - ``u_expand/g_lane[0].u_requant/product_low[25]``
+     - +40.5
+   * - ``u_output/half_mult[1]``
+     - ``u_output/g_lane[1].u_requant/product_low[17]``
+     - +40.9
+
+What limits them is logic depth. The worst path takes 735 ps from its
+launch clock pin to the data pin, through 21 cells of the requantizer's
+partial-product multiply, six of them full adders; its launch and capture
+clocks reach their flops 274 and 236 ps after the port, with 30 ps of
+pessimism given back. The depthwise sum of products is the same kind of
+path. The plan's pipeline stage in the requantizer multiply, for use if the
+report needed it, was not needed at 833 ps.
+
 ``make fast-do FAST_TARGETS="picture routed-picture"`` on this build drew
 the grade's placed and routed layout (``runs/images/pisolite_npu_fast_placed.png``
 and ``runs/images/pisolite_npu_fast_routed.png``).
