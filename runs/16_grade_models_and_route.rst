@@ -118,9 +118,23 @@ overflow on any layer. ``make route-overflow-fails`` shows it failing on
 three planted logs in ``tests/cases/route_overflow``: an update that
 overflows on M6, a log with the first route's table alone, and a table
 without its Total row. On this run's log the check reports the first route's
-2 tracks and passes. The released build's own logs, written before the
+2 tracks and passes. The release build's own logs, written before the
 table was printed, hold one table, and the check fails on them for that
-reason; they are rebuilt with the table in the next ``make signoff``.
+reason.
+
+To show that printing the table moves no layout, the working build of the
+main checkout (layout inputs as in ``bb98550``; its stamps were older, so
+both levels ran again from synthesis) was rebuilt on 8 threads with ``make
+gds route-overflow`` and ``make fast-gds`` (11 and 9 min). The final DEFs
+have release 1.3's digests::
+
+    c4277d7263529c1e62ab83ca8fd555146b9c09086238f226ffacf32b7c7800d5  layout/final.def
+    225761121ebd61fa47ede55eaf1b99816da6c2042aaf28a4f388806308ecff35  fast/layout/final.def
+
+``make route-overflow`` passes on both new logs: the frozen block's first
+route and update have no overflow, and the grade's first route has 2 tracks
+and its update none. The ECO and the metal-only change start from the
+frozen block's routed database and do not run this stage.
 
 CI in three groups
 ------------------
