@@ -521,5 +521,5 @@ found (I1 to I5).
      - lesser
      - The grade's CI jobs run beside the block's, and the measured time is
        given in the README with any overrun and its cause
-     - The measured CI run: 17 min 55 s on a clean clone of ``bb98550``,
-       with the block's jobs in two groups beside the grade's (run 16, README)
+     - The measured CI run: 13 min 19 s on a clean clone of ``7e97152``,
+       with the block's jobs in three groups beside the grade's (run 16, README)

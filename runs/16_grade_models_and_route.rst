@@ -1,5 +1,5 @@
-The grade's models, its global route, and CI in three groups
-============================================================
+The grade's models, its global route, and CI in groups
+======================================================
 
 Run ``16`` measures three open items of release 1.3 on the release build of
 run 15 (a clone of ``821750e``): the grade's functional and shift models at
@@ -136,8 +136,8 @@ route and update have no overflow, and the grade's first route has 2 tracks
 and its update none. The ECO and the metal-only change start from the
 frozen block's routed database and do not run this stage.
 
-CI in three groups
-------------------
+CI in groups
+------------
 
 ``make ci`` now runs the block's jobs as two groups, function (model tests,
 unit benches, ``signoff run --only lock,design,bench,coverage,mutants``, the
@@ -157,3 +157,18 @@ take 162 s of it and the two patched copies' sign-off benches 34 and 40 s;
 most of the rest is the unit benches, built and run again for the block,
 the planted clock-gate faults and each patched copy, one set after the
 other.
+
+The patched copies' jobs (``ci-copies``: the ECO's and the metal-only
+change's unit benches, planted failures and sign-off benches) then became a
+fourth group. On a clean clone of ``7e97152``, on an otherwise idle
+machine, ``.ci/run`` passed in 799 s (13 min 19 s)::
+
+    flow: group ended with 0 after 350 s
+    grade: group ended with 0 after 549 s
+    copies: group ended with 0 after 639 s
+    function: group ended with 0 after 782 s
+    ci: function ended with 0, copies with 0, flow with 0, grade with 0
+
+The flow group took 350 s beside three groups and 272 s beside two, since
+the groups share the 15 cores; CI now ends within the 20 minutes it aims
+at.

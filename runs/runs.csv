@@ -14,4 +14,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 13,2026-12-23,9de2a9f,clean rebuild and release runs,41.6,0,8.6,0,0,7856,13_release_1_2_1.rst
 14,2026-12-23,260aad1,grade at 833 ps: trial and first full layout,38.9,0,4.3,2,0,7998,14_fast_trial_and_layout.rst
 15,2026-12-23,821750e,clean rebuild of release 1.3 (four levels),38.9,0,4.3,2,0,7998,15_release_1_3_build.rst
-16,2026-12-23,bb98550,grade models and global route measured; CI in three groups,38.9,0,4.3,0,0,7998,16_grade_models_and_route.rst
+16,2026-12-23,7e97152,grade models and global route measured; CI in four groups,38.9,0,4.3,0,0,7998,16_grade_models_and_route.rst
