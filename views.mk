@@ -171,8 +171,12 @@ views-inside-fails:
 	@echo "the die check rejects a layout and an abstract with one shape moved out"
 
 # Compare the functional and shift models of every version and corner
-# Both sets must hold the same tables to within 1 ps. The insertion delay that ideal
-# clocks would take back out of the arcs is printed beside them.
+# Both sets must hold the same tables to within 1 ps. The model writer caps a clock's
+# minimum_period at the mode's own period where a path through an output port's net
+# needs more at the port's max_capacitance, so a capped value only has to be reached by
+# the other mode's, within the same 1 ps. Each mode's period is read from its written
+# constraints. The insertion delay that ideal clocks would take back out of the arcs is
+# printed beside them.
 MODEL_VERSIONS := frozen eco metal fast
 
 compare-models:
@@ -180,21 +184,42 @@ compare-models:
 	for version in $(MODEL_VERSIONS); do for corner in SS TT FF; do \
 	    echo "compare-models: $$version $$corner"; \
 	    python3 scripts/compare_models.py --func $(VIEWS_ROOT)/$$version/$(DESIGN_TOP)_func_$$corner.lib \
-	        --shift $(VIEWS_ROOT)/$$version/$(DESIGN_TOP)_shift_$$corner.lib || failed=$$((failed + 1)); \
+	        --shift $(VIEWS_ROOT)/$$version/$(DESIGN_TOP)_shift_$$corner.lib \
+	        --func-sdc $(VIEWS_ROOT)/$$version/func.sdc --shift-sdc $(VIEWS_ROOT)/$$version/shift.sdc \
+	        || failed=$$((failed + 1)); \
 	done; done; \
 	echo "compare-models: $$failed comparisons failed"; test $$failed -eq 0
 
-# Show the comparison failing on a shift model with one table value 5 ps off
+# Show the comparison failing on a shift model with one table value 5 ps off, and on the
+# planted minimum_period caps in tests/cases/compare_models
+MODEL_CASES := tests/cases/compare_models
+MODEL_CASE_DIR := $(VIEWS_ROOT)/model_cases
+
 compare-models-fails:
+	@mkdir -p $(MODEL_CASE_DIR)
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	    text, count = re.subn(r"(values\s*\(\s*\"\s*)([-0-9.]+)", lambda match: match.group(1) + "%.4f" % (float(match.group(2)) + 5), text, count=1); \
 	    assert count == 1, "no table in the model"; open(sys.argv[2], "w").write(text)' \
-	    $(VIEWS_ROOT)/frozen/$(DESIGN_TOP)_shift_SS.lib $(VIEWS_ROOT)/shifted_model.lib
+	    $(VIEWS_ROOT)/frozen/$(DESIGN_TOP)_shift_SS.lib $(MODEL_CASE_DIR)/shifted_model.lib
 	python3 scripts/compare_models.py --func $(VIEWS_ROOT)/frozen/$(DESIGN_TOP)_func_SS.lib \
-	    --shift $(VIEWS_ROOT)/shifted_model.lib > $(VIEWS_ROOT)/shifted_model.rpt; \
-	status=$$?; grep -v '^note' $(VIEWS_ROOT)/shifted_model.rpt; test $$status -eq 1
-	grep -Eq '^FAIL  functional and shift models agree to 5\.00 ps' $(VIEWS_ROOT)/shifted_model.rpt
+	    --shift $(MODEL_CASE_DIR)/shifted_model.lib \
+	    --func-sdc $(VIEWS_ROOT)/frozen/func.sdc --shift-sdc $(VIEWS_ROOT)/frozen/shift.sdc \
+	    > $(MODEL_CASE_DIR)/shifted_model.rpt; \
+	status=$$?; grep -v '^note' $(MODEL_CASE_DIR)/shifted_model.rpt; test $$status -eq 1
+	grep -Eq '^FAIL  functional and shift models agree to 5\.00 ps' $(MODEL_CASE_DIR)/shifted_model.rpt
 	@echo "the model comparison rejects a shift model with one value 5 ps off"
+	@for case in undercut both_capped; do \
+	    python3 scripts/compare_models.py --func $(MODEL_CASES)/$$case/func.lib --shift $(MODEL_CASES)/$$case/shift.lib \
+	        --func-sdc $(MODEL_CASES)/$$case/func.sdc --shift-sdc $(MODEL_CASES)/$$case/shift.sdc \
+	        > $(MODEL_CASE_DIR)/$$case.rpt; \
+	    status=$$?; echo "compare-models-fails: $$case"; grep -v '^note' $(MODEL_CASE_DIR)/$$case.rpt; \
+	    test $$status -eq 1 || { echo "FAIL  compare-models-fails: $$case was not rejected"; exit 1; }; \
+	done
+	grep -Eq '^FAIL  clk minimum_period rise_constraint: the functional model is capped at its 833 ps period .*2\.50 ps below it' \
+	    $(MODEL_CASE_DIR)/undercut.rpt
+	grep -Eq '^FAIL  clk minimum_period rise_constraint: both models are capped at their own periods' \
+	    $(MODEL_CASE_DIR)/both_capped.rpt
+	@echo "the model comparison rejects a capped minimum_period that the other model undercuts, and two caps"
 
 # Report how far each port's arcs moved from one version to the next
 # Frozen block to late change, late change to metal-only change, and metal-only change

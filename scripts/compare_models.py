@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+CAP_STEP_PS = 0.01
+
 
 def block_end(text, start):
     depth = 0
@@ -56,16 +58,41 @@ def read_model(path):
     return tables, tree
 
 
+def read_periods(path):
+    # Period of each clock port, from a mode's written constraints
+    periods = {}
+    for line in Path(path).read_text().splitlines():
+        if not line.lstrip().startswith("create_clock"):
+            continue
+        period = re.search(r"-period\s+([0-9.]+)", line)
+        ports = re.search(r"\[get_ports\s+\{?([^}\]]+?)\}?\s*\]", line)
+        if not period or not ports:
+            raise ValueError(f"{path}: unparsed clock: {line.strip()}")
+        for port in ports.group(1).split():
+            periods[port] = float(period.group(1))
+    if not periods:
+        raise ValueError(f"{path}: no create_clock")
+    return periods
+
+
+def capped_at_period(value, period):
+    return period - CAP_STEP_PS <= value <= period
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--func", required=True)
     parser.add_argument("--shift", required=True)
+    parser.add_argument("--func-sdc", required=True, help="the functional mode's written constraints")
+    parser.add_argument("--shift-sdc", required=True, help="the scan shift mode's written constraints")
     parser.add_argument("--limit-ps", type=float, default=1.0)
     options = parser.parse_args()
 
     try:
         func, func_tree = read_model(options.func)
         shift, shift_tree = read_model(options.shift)
+        func_periods = read_periods(options.func_sdc)
+        shift_periods = read_periods(options.shift_sdc)
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL  models: {error}")
         return 1
@@ -74,18 +101,57 @@ def main():
     common = sorted(func.keys() & shift.keys())
     only = sorted(func.keys() ^ shift.keys())
     worst, worst_key = 0.0, None
+    capped = []
     for key in common:
         if len(func[key]) != len(shift[key]):
             only.append(key)
             continue
+        # Check a minimum_period capped at its mode's own period apart from the rest. The
+        # model writer caps the figure there, less a few thousandths of a ps, where a path
+        # through an output port's net needs more with the port at its max_capacitance
+        # (the grade's s_axis_tready), so a capped value is only a lower bound.
+        if key[2] == "minimum_period" and len(func[key]) == 1:
+            func_capped = key[0] in func_periods and capped_at_period(func[key][0], func_periods[key[0]])
+            shift_capped = key[0] in shift_periods and capped_at_period(shift[key][0], shift_periods[key[0]])
+            if func_capped or shift_capped:
+                capped.append((key, func_capped, shift_capped))
+                continue
         for first, second in zip(func[key], shift[key]):
             if abs(first - second) > worst:
                 worst, worst_key = abs(first - second), key
-    print(f"models: {len(common)} tables in both, {len(only)} in one only")
+    print(f"models: {len(common)} tables in both, {len(only)} in one only, "
+          f"{len(capped)} minimum_period tables capped at a period")
     where = f", at {'/'.join(worst_key)}" if worst_key else ""
     passed = bool(common) and not only and worst <= options.limit_ps
     print(f"{'PASS' if passed else 'FAIL'}  functional and shift models agree to {worst:.2f} ps "
           f"(limit {options.limit_ps} ps){where}")
+
+    # A capped value must not stand above the other model's figure by more than the limit
+    for key, func_capped, shift_capped in capped:
+        name = f"{key[0]} minimum_period {key[4]}"
+        func_value, shift_value = func[key][0], shift[key][0]
+        if func_capped and shift_capped:
+            if abs(func_value - shift_value) > options.limit_ps:
+                passed = False
+                print(f"FAIL  {name}: both models are capped at their own periods "
+                      f"({func_value:.3f} and {shift_value:.3f} ps), so the figure is not known")
+            else:
+                print(f"PASS  {name} capped at both periods ({func_value:.3f} and {shift_value:.3f} ps)")
+            continue
+        if func_capped:
+            mode, value, period = "functional", func_value, func_periods[key[0]]
+            other_mode, other_value = "shift", shift_value
+        else:
+            mode, value, period = "shift", shift_value, shift_periods[key[0]]
+            other_mode, other_value = "functional", func_value
+        if other_value >= value - options.limit_ps:
+            print(f"PASS  {name} capped at the {mode} period of {period:g} ps ({value:.3f} ps), "
+                  f"{other_mode} model {other_value:.3f} ps")
+        else:
+            passed = False
+            print(f"FAIL  {name}: the {mode} model is capped at its {period:g} ps period ({value:.3f} ps), "
+                  f"but the {other_mode} model is {value - other_value:.2f} ps below it "
+                  f"({other_value:.3f} ps, limit {options.limit_ps} ps)")
 
     # Insertion delay, which ideal clocks at the chip top would take back out of the arcs
     for (pin, name, edge), values in sorted(func_tree.items()):
