@@ -488,6 +488,39 @@ route-overflow-fails:
 
 .PHONY: route-overflow route-overflow-fails
 
+# Slack classes
+# The worst slack of every check class, by mode and corner, from the sign-off reports of
+# each level. SLACK_CLASSES names the file that keeps the tables.
+SIGNOFF_LEVELS := $(DESIGN_TOP) $(DESIGN_TOP)_eco $(DESIGN_TOP)_metal $(DESIGN_TOP)_fast
+SLACK_CLASSES ?= $(BUILD)/slack_classes.rst
+
+slack-classes:
+	@mkdir -p $(dir $(SLACK_CLASSES))
+	python3 scripts/slack_classes.py $(addprefix $(BUILD)/signoff/,$(SIGNOFF_LEVELS)) > $(SLACK_CLASSES).new; \
+	status=$$?; cat $(SLACK_CLASSES).new; test $$status -eq 0
+	mv $(SLACK_CLASSES).new $(SLACK_CLASSES)
+	@echo "slack classes written to $(SLACK_CLASSES)"
+
+# Show the tables failing on planted reports
+# The good copy holds a few rows of the frozen block's reports and must give good.rst.
+# One copy lacks a min_period.rpt and one has a slack row cut short. Each must end
+# with 1 and name its fault.
+SLACK_CLASS_CASES := missing_report:'FAIL  slack classes missing_report func TT: no .*/func/TT/min_period.rpt$$' \
+    unparsed_row:'FAIL  slack classes unparsed_row shift FF: .*/shift/FF/sta.tsv:27: cannot parse slack row'
+slack-classes-fails:
+	@python3 scripts/slack_classes.py tests/cases/slack_classes/good | diff - tests/cases/slack_classes/good.rst \
+	    || { echo "slack-classes-fails: the good copy does not give good.rst"; exit 1; }
+	@for item in $(SLACK_CLASS_CASES); do \
+	    name=$${item%%:*}; expected=$${item#*:}; \
+	    output=$$(python3 scripts/slack_classes.py tests/cases/slack_classes/$$name); status=$$?; \
+	    echo "$$output"; \
+	    test $$status -eq 1 || { echo "slack-classes-fails: $$name exited with $$status, not 1"; exit 1; }; \
+	    echo "$$output" | grep -Eq "$$expected" || { echo "slack-classes-fails: $$name gave no '$$expected'"; exit 1; }; \
+	done
+	@echo "the slack tables reject each planted copy"
+
+.PHONY: slack-classes slack-classes-fails
+
 # Mutant proofs
 # Each surviving mutant is a patch of the frozen RTL. Its array and the original are
 # driven by one sequencer from reset in a harness, and the model checker proves that
