@@ -124,22 +124,26 @@ clock-to-output of ``ring_out_valid`` from ``ring_clk`` (119.6 ps). Time the
 chip top again with the grade's own models, never with the 943 ps block's.
 
 The grade's two SS models differ in one attribute, the ``minimum_period`` of
-``clk``: 833.00 ps in the functional model and 837.39 ps in the shift model,
-so ``make compare-models`` fails there (run 16); every other table of the two
-agrees to within 0.32 ps, and TT and FF agree to within 1 ps. The layout
-tool's model writer derives that attribute by a method that its help does
-not give. Written from the functional constraints at other ``clk`` periods
-on the same database, it reads 806.38 ps at 800 ps, the period itself less
-0.003 ps from 820 to 836 ps, and 837.39 ps from 840 ps up; the shift model,
-whose ``clk`` runs at 10 ns, reads 837.39 ps. It grows with the clock
-uncertainty and the timing derates (790.81 ps with the derates left out).
-The same session's ``report_clock_min_period`` gives 806.38 ps for ``clk``
-in both modes, and sign-off times the grade at 833 ps with +38.9 ps of setup
-at SS. The grade's functional model therefore carries no period margin in
-that attribute: a chip top that checks the minimum period from the models
-reads 833.00 ps against its 833 ps clock in ``func`` and 837.39 ps against
-10 ns in ``shift``. Take the grade's period from its sign-off, not from that
-attribute.
+``clk``: 833.00 ps in the functional model and 837.39 ps in the shift model.
+Every other table of the two agrees to within 0.32 ps. The 837.39 ps comes
+from one internal path, from the core reset synchronizer
+(``u_core_reset_sync/u_sync/stage2``) through the net of the output
+``s_axis_tready``, which also feeds logic inside the block, to
+``u_stream_in/next_index[6]``. The model writer times that net as if the
+port carried its driver's whole ``max_capacitance`` (92.16 fF), whatever
+load the constraints give. It caps the figure at the mode's own period less
+0.003 ps, so the functional model reads 833.00 ps while the shift model,
+whose ``clk`` runs at 10 ns, keeps 837.39 ps (run 18). ``make
+compare-models`` therefore treats a ``minimum_period`` within 0.01 ps under
+its own mode's period as capped, and requires the other mode's figure to
+reach it to within 1 ps.
+
+At the constraints' 4 fF on ``s_axis_tready`` the path needs 532.7 ps, and
+it keeps 183 ps of slack at 833 ps up to the load at which the port reaches
+its model's ``max_transition`` of 320 ps (about 35 fF). Keep the load on
+``s_axis_tready`` within that transition limit, which the chip top's timing
+checks. Sign-off times the grade at 833 ps with +38.9 ps of setup at SS, and
+that, not the model's ``minimum_period``, is the grade's period.
 
 Views
 -----
@@ -303,6 +307,150 @@ Note that the models carry the derates of the constraints. In both modes these
 are 5% on every cell, and 10% on the SRAM arcs and checks. If your top applies
 its own derates to the block's cell, they are counted twice.
 
+Slack by check
+--------------
+
+Sign-off times setup, hold, recovery, removal, clock gating and pulse width
+in ``func`` and ``shift`` at SS, TT and FF. The tables below give the worst
+slack of each check for every level, with the endpoint of each worst path.
+They were written by ``make slack-classes`` (``scripts/slack_classes.py``)
+from the sign-off reports of release 1.3's clean build (run 15), the
+``timing/<mode>/<corner>`` folders of each level. Setup and hold on output
+ports stand in rows of their own. A setup or hold check on the enable of a
+clock gate counts as clock gating; the timer infers no other gating check.
+Pulse width is sign-off's own figure for every clock pin, and the minimum
+period is the SRAMs' ``min_period`` check. The shift setup of every level is
+the ring reset's crossing from ``ring_clk`` into the core clock's
+synchronizer (``u_ring/u_ring_reset_sync``), which is bound to one core
+period (``set_max_delay``). Recovery is the reset pins'
+bound of one core period, measured from ``rst_n`` and ``ring_rst_n``.
+Removal shows no paths because the constraints set the resets' hold side
+false.
+
+.. csv-table:: Worst slack by check, pisolite_npu (ps)
+   :header: "Check", "func SS", "func TT", "func FF", "shift SS", "shift TT", "shift FF"
+   :widths: 22 13 13 13 13 13 13
+
+   "setup", "+41.6", "+220.0", "+295.4", "+583.4", "+694.7", "+756.6"
+   "output setup", "+130.2", "+244.7", "+312.3", "+5465.0", "+5632.5", "+5723.8"
+   "hold", "+28.1", "+16.8", "+8.6", "+28.1", "+16.8", "+8.6"
+   "output hold", "+102.9", "+66.1", "+46.1", "+102.9", "+66.1", "+46.1"
+   "recovery", "+877.9", "+900.5", "+910.6", "+877.9", "+900.5", "+910.6"
+   "removal", "no paths", "no paths", "no paths", "no paths", "no paths", "no paths"
+   "clock gating setup", "+297.4", "+486.1", "+590.9", "+9354.4", "+9543.1", "+9647.9"
+   "clock gating hold", "+226.6", "+159.7", "+122.0", "+267.0", "+184.5", "+137.7"
+   "pulse width", "+404.8", "+426.3", "+433.4", "+4933.3", "+4955.1", "+4962.0"
+   "minimum period", "+786.0", "+786.0", "+786.0", "not reported", "not reported", "not reported"
+
+Endpoints of the worst paths, pisolite_npu:
+
+* setup: ``u_expand/g_lane[0].u_requant/product_low[32]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
+* output setup: ``m_axis_tvalid`` (func, all corners), ``ring_out_valid`` (shift, all corners)
+* hold: ``u_output/g_lane[0].u_requant/product_low[0]$_DFF_P_/SI`` (func SS, shift SS), ``u_depthwise/product[0][3][0]$_DFF_P_/SI`` (func TT, shift TT), ``u_stream_in/beat_data[1]$_DFF_P_/D`` (func FF, shift FF)
+* output hold: ``scan_out[8]`` (every mode and corner)
+* recovery: ``u_ring_reset_in_core/release2$_DFF_PN0_/RESETN`` (every mode and corner)
+* clock gating setup: ``u_output/u_clock_gate/u_icg/ENA`` (every mode and corner)
+* clock gating hold: ``u_proj_tables/u_ram1/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift SS), ``u_project/u_clock_gate/u_icg/ENA`` (shift TT, shift FF)
+* pulse width: ``u_obuf/capture$_DFF_P_/CLK`` (func SS, shift SS), ``u_output/sum_in[1][7]$_DFF_P_/CLK`` (func TT, func FF, shift TT), ``u_ibuf/res_data1[3]$_DFFE_PP_/CLK`` (shift FF)
+* minimum period: ``u_dw_tables/u_ram0/u_macro/clk`` (func, all corners)
+
+The removal check shows no paths in every mode and corner, because sta.tsv, which runs to its end row, lists no slack row of that class.
+
+The minimum period check is not reported in shift SS, shift TT, shift FF, because min_period.rpt is empty there.
+
+.. csv-table:: Worst slack by check, pisolite_npu_eco (ps)
+   :header: "Check", "func SS", "func TT", "func FF", "shift SS", "shift TT", "shift FF"
+   :widths: 22 13 13 13 13 13 13
+
+   "setup", "+41.6", "+220.6", "+295.9", "+583.4", "+694.7", "+756.6"
+   "output setup", "+130.6", "+245.2", "+312.6", "+5465.0", "+5632.5", "+5723.8"
+   "hold", "+28.1", "+16.8", "+8.6", "+28.1", "+16.8", "+8.6"
+   "output hold", "+101.5", "+64.9", "+44.9", "+101.5", "+64.9", "+44.9"
+   "recovery", "+877.9", "+900.5", "+910.6", "+877.9", "+900.5", "+910.6"
+   "removal", "no paths", "no paths", "no paths", "no paths", "no paths", "no paths"
+   "clock gating setup", "+297.5", "+486.1", "+590.9", "+9354.5", "+9543.1", "+9647.9"
+   "clock gating hold", "+226.5", "+159.6", "+121.9", "+267.0", "+184.1", "+137.5"
+   "pulse width", "+404.8", "+426.3", "+433.3", "+4933.3", "+4955.0", "+4961.9"
+   "minimum period", "+786.0", "+786.0", "+786.0", "not reported", "not reported", "not reported"
+
+Endpoints of the worst paths, pisolite_npu_eco:
+
+* setup: ``u_expand/g_lane[0].u_requant/product_low[32]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
+* output setup: ``m_axis_tvalid`` (func, all corners), ``ring_out_valid`` (shift, all corners)
+* hold: ``u_output/g_lane[0].u_requant/product_low[0]$_DFF_P_/SI`` (func SS, shift SS), ``u_depthwise/product[0][3][0]$_DFF_P_/SI`` (func TT, shift TT), ``u_stream_in/beat_data[1]$_DFF_P_/D`` (func FF, shift FF)
+* output hold: ``scan_out[8]`` (every mode and corner)
+* recovery: ``u_ring_reset_in_core/release2$_DFF_PN0_/RESETN`` (every mode and corner)
+* clock gating setup: ``u_output/u_clock_gate/u_icg/ENA`` (every mode and corner)
+* clock gating hold: ``u_proj_tables/u_ram1/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift SS), ``u_project/u_clock_gate/u_icg/ENA`` (shift TT, shift FF)
+* pulse width: ``u_obuf/capture$_DFF_P_/CLK`` (func SS, shift SS), ``u_output/sum_in[1][7]$_DFF_P_/CLK`` (func TT, func FF, shift TT, shift FF)
+* minimum period: ``u_dw_tables/u_ram0/u_macro/clk`` (func, all corners)
+
+The removal check shows no paths in every mode and corner, because sta.tsv, which runs to its end row, lists no slack row of that class.
+
+The minimum period check is not reported in shift SS, shift TT, shift FF, because min_period.rpt is empty there.
+
+.. csv-table:: Worst slack by check, pisolite_npu_metal (ps)
+   :header: "Check", "func SS", "func TT", "func FF", "shift SS", "shift TT", "shift FF"
+   :widths: 22 13 13 13 13 13 13
+
+   "setup", "+41.6", "+220.6", "+295.9", "+534.6", "+665.3", "+737.4"
+   "output setup", "+130.7", "+245.1", "+312.6", "+5423.1", "+5605.2", "+5704.8"
+   "hold", "+28.1", "+16.8", "+8.5", "+28.1", "+16.8", "+8.5"
+   "output hold", "+101.6", "+64.9", "+44.9", "+101.6", "+64.9", "+44.9"
+   "recovery", "+877.9", "+900.5", "+910.6", "+877.9", "+900.5", "+910.6"
+   "removal", "no paths", "no paths", "no paths", "no paths", "no paths", "no paths"
+   "clock gating setup", "+297.4", "+486.1", "+590.9", "+9354.4", "+9543.1", "+9647.9"
+   "clock gating hold", "+226.5", "+159.6", "+121.9", "+267.1", "+184.1", "+137.5"
+   "pulse width", "+404.8", "+426.3", "+433.3", "+4933.3", "+4955.0", "+4961.9"
+   "minimum period", "+786.0", "+786.0", "+786.0", "not reported", "not reported", "not reported"
+
+Endpoints of the worst paths, pisolite_npu_metal:
+
+* setup: ``u_expand/g_lane[0].u_requant/product_low[32]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
+* output setup: ``m_axis_tvalid`` (func, all corners), ``ring_out_valid`` (shift, all corners)
+* hold: ``u_output/g_lane[0].u_requant/product_low[0]$_DFF_P_/SI`` (func SS, shift SS), ``u_depthwise/product[0][3][0]$_DFF_P_/SI`` (func TT, shift TT), ``u_stream_in/beat_data[1]$_DFF_P_/D`` (func FF, shift FF)
+* output hold: ``scan_out[8]`` (every mode and corner)
+* recovery: ``u_ring_reset_in_core/release2$_DFF_PN0_/RESETN`` (every mode and corner)
+* clock gating setup: ``u_output/u_clock_gate/u_icg/ENA`` (every mode and corner)
+* clock gating hold: ``u_proj_tables/u_ram1/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift SS), ``u_project/u_clock_gate/u_icg/ENA`` (shift TT, shift FF)
+* pulse width: ``u_obuf/capture$_DFF_P_/CLK`` (func SS, shift SS), ``u_output/sum_in[1][7]$_DFF_P_/CLK`` (func TT, func FF, shift TT, shift FF)
+* minimum period: ``u_dw_tables/u_ram0/u_macro/clk`` (func, all corners)
+
+The removal check shows no paths in every mode and corner, because sta.tsv, which runs to its end row, lists no slack row of that class.
+
+The minimum period check is not reported in shift SS, shift TT, shift FF, because min_period.rpt is empty there.
+
+.. csv-table:: Worst slack by check, pisolite_npu_fast (ps)
+   :header: "Check", "func SS", "func TT", "func FF", "shift SS", "shift TT", "shift FF"
+   :widths: 22 13 13 13 13 13 13
+
+   "setup", "+38.9", "+165.6", "+213.9", "+531.9", "+631.6", "+686.7"
+   "output setup", "+106.9", "+193.5", "+243.7", "+5574.9", "+5706.9", "+5780.7"
+   "hold", "+27.7", "+14.8", "+4.3", "+27.7", "+14.8", "+4.3"
+   "output hold", "+89.1", "+61.6", "+45.6", "+89.1", "+61.6", "+45.6"
+   "recovery", "+746.6", "+773.3", "+788.0", "+746.6", "+773.3", "+788.0"
+   "removal", "no paths", "no paths", "no paths", "no paths", "no paths", "no paths"
+   "clock gating setup", "+176.6", "+368.3", "+473.7", "+9343.6", "+9535.3", "+9640.7"
+   "clock gating hold", "+217.2", "+145.2", "+103.4", "+260.4", "+183.9", "+139.1"
+   "pulse width", "+341.7", "+367.5", "+377.8", "+4925.2", "+4951.0", "+4961.3"
+   "minimum period", "+676.0", "+676.0", "+676.0", "not reported", "not reported", "not reported"
+
+Endpoints of the worst paths, pisolite_npu_fast:
+
+* setup: ``u_expand/g_lane[1].u_requant/product_high[25]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT), ``u_cam_pipe/stage1_data[57]$_DFF_P_/D`` (func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
+* output setup: ``m_axis_tvalid`` (func, all corners), ``ring_out_valid`` (shift, all corners)
+* hold: ``u_ring/in_data[1]$_DFF_P_/D`` (every mode and corner)
+* output hold: ``cam_out_data[74]`` (func SS, func TT, shift SS, shift TT), ``cam_out_data[16]`` (func FF, shift FF)
+* recovery: ``u_ring_reset_in_core/release2$_DFF_PN0_/RESETN`` (every mode and corner)
+* clock gating setup: ``u_output/u_clock_gate/u_icg/ENA`` (every mode and corner)
+* clock gating hold: ``u_psum/g_ram[1].u_ram/u_write_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift, all corners)
+* pulse width: ``u_ring/snapshot[20]$_DFFE_PP_/CLK`` (func SS, shift SS), ``u_psum/stored[5][22]$_DFFE_PP_/CLK`` (func TT, shift TT), ``u_psum/stored[2][26]$_DFFE_PP_/CLK`` (func FF, shift FF)
+* minimum period: ``u_dw_tables/u_ram0/u_macro/clk`` (func, all corners)
+
+The removal check shows no paths in every mode and corner, because sta.tsv, which runs to its end row, lists no slack row of that class.
+
+The minimum period check is not reported in shift SS, shift TT, shift FF, because min_period.rpt is empty there.
+
 Constraints
 -----------
 
@@ -362,6 +510,116 @@ which ``make model-moves-fails`` shows on a model without tables.
 A check that cannot run counts as failed. A missing model, a model without
 arcs, an unreadable report line or a layout without its top cell each stop
 ``make views``.
+
+Building
+--------
+
+``make ci`` is the test command (see the README). ``make signoff`` rebuilds
+every level from a clean checkout to GDS, runs the project's own checks and
+then the sign-offs one after the other, outside CI. Sign-off takes about 36 GB
+for a run of this size, so run one at a time. ``build/`` holds every generated
+file. Each layout stage writes its own database and restarts only when the
+content of its inputs changes, so a fresh checkout beside an earlier build
+redoes nothing. These targets build or check one part:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Target
+     - Result
+   * - ``make synth``, ``make place``, ``make gds``
+     - The frozen block's netlist, placed database and routed layout in
+       ``build/layout``
+   * - ``make eco-source``, ``make eco-gds``
+     - The patched copy in ``build/eco/src`` and the ECO's layout in
+       ``build/eco/layout``
+   * - ``make metal-source``, ``make metal-gds``
+     - The metal-only change's copy in ``build/metal/src`` and its layout in
+       ``build/metal/layout``
+   * - ``make signoff-frozen``, ``make signoff-eco``, ``make signoff-metal``,
+       ``make signoff-fast``
+     - One level's own checks and sign-off
+   * - ``make fast-source``, ``make fast-synth``, ``make fast-place``,
+       ``make fast-gds``
+     - The grade's copy in ``build/fast/src`` and its netlist, placement and
+       layout in ``build/fast``, at 833 ps
+   * - ``make fast-do FAST_TARGETS=...``
+     - Any rule of the block on the grade, such as ``clock-report`` or
+       ``hold-report-frozen``
+   * - ``make fast-paths``
+     - The grade's setup paths of one stage by start and end unit, with a
+       slack histogram (``make path-groups`` for the block)
+   * - ``make fast-check-spares``, ``make fast-accumulate-slack``
+     - The grade's spare groups on its own DEF, and its accumulate slack on
+       sign-off's parasitics
+   * - ``make fast-unit-test``, ``make fast-unit-mutants``
+     - The grade's unit benches, and the output stage's bench against four
+       mutants of the token copies
+   * - ``make check-spares``, ``make check-spares-fails``
+     - The spare groups on the three final DEFs, and the planted failures
+       (a group removed, an input untied)
+   * - ``make accumulate-slack``, ``make accumulate-slack-fails``
+     - The late change's and the metal-only change's accumulate slack at SS
+       on the parasitics of their sign-off runs (after ``make signoff``)
+   * - ``make model-moves``, ``make model-moves-fails``
+     - How far each port's arcs moved from version to version (part of
+       ``make views``)
+   * - ``make check-via-covers``, ``make check-via-covers-fails``
+     - The Metal1 covers of the metal-only change's new vias inside their
+       pins, and a via moved off its pin
+   * - ``make spares-picture``
+     - The spare groups among the macros, in ``runs/images/``
+   * - ``make own-checks``, ``make eco-own-checks``
+     - Equivalence of the routed netlist with its RTL, the scan shift and
+       the reset from X, for each version
+   * - ``make clock-report``, ``make reset-bound``, ``make hold-report``
+     - The clock tree's leads and skews and the reset pins' bound on the
+       frozen layout, and the hold buffers by endpoint of every version
+   * - ``make check-floorplan``, ``make check-floorplan-eco``
+     - The floorplan and scan targets, and for the ECO the macros against
+       the frozen DEF
+   * - ``make views``
+     - The hand-off views of the three versions and the grade in
+       ``build/views/``, with the abstracts and the mode models compared
+       (section "Checks")
+   * - ``make picture``, ``make routed-picture``, ``make eco-picture``
+     - The layout pictures in ``runs/images/``
+   * - ``make bench``, ``make eco-bench``, ``make eco-unit-test``
+     - Every testbench run in Verilator, outside sign-off
+   * - ``make mutant-proofs``
+     - The surviving mutants of release 1.0 proved against the RTL: one from
+       reset, the other by induction on a lemma that is proved on its own
+       and fails on a broken copy (run 10)
+   * - ``make mutant-equivalence``
+     - The mutants' netlists against the frozen RTL with the equivalence
+       job, which stays undecided (runs 08, 11 and 12)
+   * - ``make compare-release``
+     - Outline, pins, pin order, macros and port budgets of every version
+       against the reference of release 1.0 in ``tests/cases/release_1_0``
+       (``make release-reference`` writes it from a build of that commit)
+   * - ``make scan-chains-check``
+     - The chain rules on the placed DEF and on both final DEFs: 16 chains,
+       each in one clock domain, balanced, none ending on a crossing's first
+       stage
+   * - ``make eco-saturate-sim``
+     - The ECO's saturation case on its routed netlist, with the register
+       file's preset
+   * - ``make unit-gate-fails``
+     - The clock-gate unit benches failing on three planted faults
+   * - ``make slack-classes``, ``make slack-classes-fails``
+     - The worst slack of every check by mode and corner for each level,
+       from the sign-off reports in ``build/signoff`` (section "Slack by
+       check"), and two planted reports failing
+   * - ``make route-overflow``, ``make route-overflow-fails``
+     - No overflow in the global route update that detailed routing starts
+       from (part of ``make own-checks``), and three planted logs failing
+   * - ``make ci-function``, ``make ci-copies``, ``make ci-flow-group``,
+       ``make ci-fast``
+     - The four groups of ``make ci``, each on its own
+   * - ``*-fails`` targets
+     - Each own check failing on a planted fault
+
 
 Known limits
 ------------

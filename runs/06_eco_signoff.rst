@@ -178,8 +178,8 @@ Checks of the project
 ---------------------
 
 * ``make eco-own-checks``: the routed ECO netlist is equivalent to the
-  patched RTL (eqcheck, ``scan_en`` held at 0), all 16 chains shift, and
-  every control output is known after reset in both netlists.
+  patched RTL (the equivalence check, ``scan_en`` held at 0), all 16 chains
+  shift, and every control output is known after reset in both netlists.
 * ``make check-floorplan-eco``: the 16 macros keep the origins and
   orientations of the frozen DEF, starting utilization 54.0%, SLVT 10.0% of
   53,864 cells. ``make check-eco-macros-fails`` shows the check failing on
