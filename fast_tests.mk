@@ -11,9 +11,9 @@ FAST_MUTANT_DIR := $(FAST_TESTS)/mutants
 FAST_MUTANT_BENCH := npu_output
 
 # A copy that misses the reset is loaded again at the first edge after it, before any
-# token uses it, so no output of the stage can show it. Only the bench's comparison of
-# the copies with the token bits (case token_copies) catches these mutants. Every other
-# mutant must also fail a case that checks the stage's outputs.
+# token uses it, so no output of the stage can show it (make fast-output-proofs). Only
+# the bench's comparison of the copies with the token bits (case token_copies) catches
+# these mutants. Every other mutant must also fail a case that checks the stage's outputs.
 FAST_MUTANTS_HIDDEN := lane7_copies_keep_reset
 
 .PHONY: fast-unit-mutants
@@ -67,3 +67,12 @@ fast-unit-mutants: $(FAST_SRC)/design.json
 	    echo "FAIL  fast-unit-mutants: not caught:$$survivors"; exit 1; \
 	fi; \
 	echo "PASS  fast-unit-mutants: $$caught mutants caught"
+
+# Proof of the hidden mutant
+# The intact and the lane 7 stage, side by side from the same inputs, give the same
+# writes, tile ends and residual requests, and their lanes read the same operands
+# wherever a token is. The lane 5 mutant must fail the same proof. Outside CI, as the
+# proof takes about 10 minutes.
+.PHONY: fast-output-proofs
+fast-output-proofs: $(FAST_SRC)/design.json
+	bash tests/mutants/fast_output_copies.sh $(FAST_SRC) $(FAST_TESTS)/proofs

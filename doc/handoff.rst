@@ -553,6 +553,10 @@ redoes nothing. These targets build or check one part:
    * - ``make fast-check-spares``, ``make fast-accumulate-slack``
      - The grade's spare groups on its own DEF, and its accumulate slack on
        sign-off's parasitics
+   * - ``make fast-output-proofs``
+     - The proof that no output of the grade's output stage shows the
+       token-copy mutant that misses the reset, and that a visible mutant
+       fails it (about 10 minutes)
    * - ``make fast-unit-test``, ``make fast-unit-mutants``
      - The grade's unit benches, and the output stage's bench against four
        mutants of the token copies

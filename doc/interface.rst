@@ -598,8 +598,9 @@ Where requests meet
      - Never in the same cycle. A word is written 2 cycles after its read.
        A one-pixel tile revisits a word no sooner than 18 cycles later
    * - Expansion read and residual read of the input buffer
-     - Never on the same bank in the same cycle. The residual read uses the
-       bank that the expansion does not use in that cycle
+     - Never on the same bank in the same cycle. A residual read of half
+       ``h`` uses bank ``h`` and waits while the expansion reads that bank
+       (:doc:`specification`, Output stage)
    * - Output tile and both output buffers full
      - The output stage waits until the stream output has sent a tile
    * - Status snapshot and ring read

@@ -116,6 +116,114 @@ it. A one-pixel tile revisits a word no sooner than 18 cycles later, so a
 read and a write of one word never fall in the same cycle. Assertions in
 the store check both rules in every simulation.
 
+Output stage
+~~~~~~~~~~~~
+
+In the last slice of a tile the partial-sum store hands each finished word
+to the output stage (``u_output``). A word holds the 8 sums of pixel
+``p = 8 r + c`` and half ``h``, that is channels ``8 h`` to ``8 h + 7``. Lane
+``k`` of the stage requantizes its sum with the record of channel
+``8 h + k``, adds the residual and clamps the result to INT8
+(:doc:`interface`, Projection and output stage). The sequencer starts a
+tile's last slice only when an output buffer is free, so the stage never
+stalls and writes every word that it takes. It meets the two buffers at
+these signals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Signal
+     - Function
+   * - ``res_rd_en``
+     - Residual request, one for each word taken while the residual is on
+   * - ``res_rd_half``, ``res_rd_addr``
+     - Half and input buffer word of the request
+   * - ``res_rd_last``
+     - 1 on the request of the tile's last word
+   * - ``res_data0``, ``res_data1``
+     - Read data of banks 0 and 1 of the input buffer
+   * - ``wr_en``
+     - Write of one output buffer word
+   * - ``wr_addr``, ``wr_data``
+     - Word address, and the 8 results with channel ``8 h + k`` in bits
+       ``[8 k + 7 : 8 k]``
+   * - ``tile_end``
+     - 1 with the write of the tile's last word, 0 in every other cycle
+
+The half, address and last flag of a request count only while ``res_rd_en``
+is 1, and the address and data of a write only while ``wr_en`` is 1. The
+buffers ignore them in other cycles. The tile's last word is the pixel in
+its last row and column, in half 1 when ``Cout`` is 16 and in half 0 when it
+is 8.
+
+The latency is six cycles for every word, so words are written in the order
+in which they arrive. A word that the stage takes at rising edge ``n`` is on
+the write port from edge ``n + 6``, and the output buffer takes it at edge
+``n + 7``. The stage writes it at word ``2 p + h`` of the output buffer,
+whatever the tile's size, as the partial-sum store holds it. The stream
+output reads the same words.
+
+With the residual on, the stage requests a word's residual ``I + 2`` cycles
+before it adds it, where ``I = max(2, Cin / 8)`` is the pixel interval of
+the schedule. Counted from the cycle before edge ``n`` as cycle 0, the
+residual is added in cycle 6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ``Cin``
+     - ``I``
+     - Request in cycle
+   * - 8 or 16
+     - 2
+     - 2
+   * - 24
+     - 3
+     - 1
+   * - 32
+     - 4
+     - 0, in the same cycle as the word
+
+The input buffer serves a request of half ``h`` in the first cycle, from the
+request's own cycle on, in which the expansion array does not read bank
+``h``. The expansion's reads leave such a cycle within ``I - 1`` cycles of
+any request. The word is on ``res_data0`` (half 0) or ``res_data1`` (half 1)
+from the third cycle after the one in which it was served, and holds until
+the next read of that bank lands. A request served ``I - 1`` cycles late
+therefore lands in cycle 6, just in time. The projection array hands over
+each half at most once every ``I`` cycles, so the next read of a half
+always lands after the word before it has been used.
+
+Bank ``h`` of the input buffer holds bits ``[64 h + 63 : 64 h]`` of every
+beat of a tile packet (:doc:`interface`, Input stream). Channel ``8 h + k``
+of a window pixel is therefore byte ``k`` of bank ``h`` at the pixel's first
+beat, and a request of half ``h`` reads bank ``h`` at word
+``((r + 1)(w + 2) + c + 1) B``, with ``B = ceil(Cin / 16)`` as in
+:doc:`interface`, Input tiles.
+
+The stage requests the residual of every word, half 1 at ``Cin = 8``
+included. At ``Cin = 8`` the data of a half-1 read are not used, because
+channels 8 to 15 have no residual and the stage adds zero. The read is made
+all the same, because the tile's last word is in half 1 when ``Cout`` is 16
+and its request carries ``res_rd_last``, which lets the input buffer release
+the tile.
+
+The output records are registers without a reset. The stage loads record
+``o`` when the sequencer reads projection table word ``128 + o`` at the
+layer start, for every ``o`` below ``Cout``, and a core reset leaves the
+records as they are, although it drops the tables. The next layer loads
+its own records before its first tile, so nothing at the ports depends on
+the old ones. The token pipeline and the write port are reset, so a word
+that is inside the stage when the core reset asserts is never written.
+
+The stage reads the tile size twice for each word, at the residual request
+for the address and ``res_rd_last``, and at the write for ``tile_end``. The
+sequencer sets the size when it starts a tile and holds it until it has
+seen the tile's last write, and the size must not change earlier. The
+layer's ``Cin``, ``Cout`` and residual bit hold for the whole layer.
+
 Number ranges
 ~~~~~~~~~~~~~
 
