@@ -108,3 +108,23 @@ and port budgets.
 * Run 16, on the same layouts, found that the grade's global route leaves no
   overflow for detailed routing (run 14 had read the first route's 2 tracks
   on M6 as the stage's), and added ``make route-overflow`` to the own checks.
+
+Release 1.3.1
+-------------
+
+Commit ``56e4702``, run 18. The hand-off notes and checks, with no layout
+changed: a build of the commit has release 1.3's four final DEF digests, so
+run 15's sign-off stands for it.
+
+* The README is short, and the release history and make targets have their
+  own places in ``doc/``.
+* ``doc/handoff.rst`` gives the worst slack of every check (setup, hold,
+  recovery, removal, clock gating, pulse width, minimum period) by mode and
+  corner for every level, from run 15's sign-off reports (``make
+  slack-classes``).
+* The grade's model ``minimum_period`` gap is explained: one path through
+  the net of ``s_axis_tready`` timed at its driver's ``max_capacitance`` and
+  capped at each mode's period. ``make compare-models`` allows for the cap.
+* The output stage's rules are in the specification, the grade's bench cites
+  them, and ``make fast-output-proofs`` proves that the stage's outputs
+  cannot show the lane 7 reset mutant.
