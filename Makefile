@@ -604,6 +604,7 @@ include eco.mk
 include metal.mk
 include fast.mk
 include fast_tests.mk
+include wide.mk
 include spares.mk
 
 # ECO synthesis
