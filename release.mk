@@ -16,7 +16,11 @@ endef
 # Compare every version with release 1.0
 # Outline, pins, pin order, macros and port budgets must be those of the reference. The
 # 1.2 GHz grade is compared with its own clk period in place of the reference's.
-# Every version is compared even when another fails, so that one run reports all four.
+# The derivative at slice width 4 is compared in the outline of its settings. Its pin and
+# macro places are reported, and the rest must be the reference's: pin names, layers,
+# sizes and order along each edge, macro masters, orientations and order from west to
+# east, and the port budgets.
+# Every version is compared even when another fails, so that one run reports all five.
 compare-release:
 	@echo "compare-release: frozen block, $(VIEWS_ROOT)/frozen and $(LAYOUT_DIR)/final.def"
 	$(TOP_VIEW) compare --reference $(RELEASE_REFERENCE) \
@@ -34,15 +38,24 @@ compare-release:
 	$(TOP_VIEW) compare --reference $(RELEASE_REFERENCE) \
 	    $(call top_view_inputs,$(VIEWS_ROOT)/fast,$(FAST_DIR)/layout/final.def) --period func:clk=$(FAST_PERIOD_PS); \
 	fast=$$?; \
-	echo "compare-release: frozen block ended with $$frozen, ECO with $$eco, metal-only change with $$metal, grade with $$fast"; \
-	test $$frozen -eq 0 && test $$eco -eq 0 && test $$metal -eq 0 && test $$fast -eq 0
+	echo "compare-release: derivative, $(WIDE_VIEWS_DIR) and $(WIDE_DIR)/layout/final.def"; \
+	$(TOP_VIEW) compare --reference $(RELEASE_REFERENCE) \
+	    $(call top_view_inputs,$(WIDE_VIEWS_DIR),$(WIDE_DIR)/layout/final.def) --own-outline $(WIDE_BLOCK_SIZE); \
+	wide=$$?; \
+	echo "compare-release: frozen block ended with $$frozen, ECO with $$eco, metal-only change with $$metal, grade with $$fast, derivative with $$wide"; \
+	test $$frozen -eq 0 && test $$eco -eq 0 && test $$metal -eq 0 && test $$fast -eq 0 && test $$wide -eq 0
 
 # Show the comparison failing on a moved pin, a moved macro and a wrong grade period
 # The clock pin of the frozen abstract is moved 0.144 um east, the first partial-sum
 # macro of the frozen DEF one site east, and the grade is compared as if its period were
-# 800 ps. Each must end with 1, not 2, and be named.
+# 800 ps. The derivative's first two north pins swap places in copies of its abstract and
+# DEF, and its first partial-sum macro is turned from FN to N in a copy of its DEF. Each
+# must end with 1, not 2, and be named.
 MOVED_PIN_DIR := $(RELEASE_CHECK_DIR)/moved_pin
 MOVED_MACRO_DEF := $(RELEASE_CHECK_DIR)/moved_macro.def
+WIDE_RELEASE_CHECK_DIR ?= $(BUILD)/release_check_wide
+WIDE_SWAPPED_DIR := $(WIDE_RELEASE_CHECK_DIR)/swapped_pins
+WIDE_FLIPPED_DEF := $(WIDE_RELEASE_CHECK_DIR)/flipped_macro.def
 
 compare-release-fails:
 	mkdir -p $(MOVED_PIN_DIR)
@@ -83,7 +96,38 @@ compare-release-fails:
 	status=$$?; cat $(RELEASE_CHECK_DIR)/wrong_period.rpt; \
 	test $$status -eq 1 || { echo "the comparison ended with $$status, not 1"; exit 1; }
 	grep -Eq '^      clock clk: period $(FAST_PERIOD_PS).0 where the reference has 800.0$$' $(RELEASE_CHECK_DIR)/wrong_period.rpt
-	@echo "the release comparison rejects a moved clock pin, a moved partial-sum macro and a grade period of 800 ps"
+
+	@mkdir -p $(WIDE_SWAPPED_DIR)
+	cp $(WIDE_VIEWS_DIR)/func.sdc $(WIDE_VIEWS_DIR)/shift.sdc $(WIDE_SWAPPED_DIR)
+	python3 tests/release/swap_pins.py --abstract $(WIDE_VIEWS_DIR)/$(DESIGN_TOP).lef $(WIDE_SWAPPED_DIR)/$(DESIGN_TOP).lef \
+	    --def $(WIDE_DIR)/layout/final.def $(WIDE_SWAPPED_DIR)/final.def 's_axis_tdata[0]' 's_axis_tdata[1]'
+	$(TOP_VIEW) compare --reference $(RELEASE_REFERENCE) \
+	    $(call top_view_inputs,$(WIDE_SWAPPED_DIR),$(WIDE_SWAPPED_DIR)/final.def) --own-outline $(WIDE_BLOCK_SIZE) \
+	    > $(WIDE_RELEASE_CHECK_DIR)/swapped_pins.rpt; \
+	status=$$?; grep -v '^note' $(WIDE_RELEASE_CHECK_DIR)/swapped_pins.rpt; \
+	test $$status -eq 1 || { echo "the comparison ended with $$status, not 1"; exit 1; }
+	grep -Eq '^FAIL  pin order: 1 of 4 edges differ$$' $(WIDE_RELEASE_CHECK_DIR)/swapped_pins.rpt
+	grep -Eq '^      north: 198 pins where the reference has 198, first change at position 1: s_axis_tdata\[1\] where the reference has s_axis_tdata\[0\]$$' \
+	    $(WIDE_RELEASE_CHECK_DIR)/swapped_pins.rpt
+	grep -Eq '^1 of 9 groups differ from the reference$$' $(WIDE_RELEASE_CHECK_DIR)/swapped_pins.rpt
+	rm -f $(WIDE_SWAPPED_DIR)/final.def
+
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text, count = re.subn(r"(- u_psum\\/g_ram\\\[0\\\]\.u_ram\\/u_macro fakeregfile_128x64 .*?\) )FN ", r"\1N ", text, count=1); \
+	    assert count == 1, "no partial-sum macro facing FN in the DEF"; open(sys.argv[2], "w").write(text)' \
+	    $(WIDE_DIR)/layout/final.def $(WIDE_FLIPPED_DEF)
+	$(TOP_VIEW) compare --reference $(RELEASE_REFERENCE) \
+	    $(call top_view_inputs,$(WIDE_VIEWS_DIR),$(WIDE_FLIPPED_DEF)) --own-outline $(WIDE_BLOCK_SIZE) \
+	    > $(WIDE_RELEASE_CHECK_DIR)/flipped_macro.rpt; \
+	status=$$?; grep -v '^note' $(WIDE_RELEASE_CHECK_DIR)/flipped_macro.rpt; \
+	test $$status -eq 1 || { echo "the comparison ended with $$status, not 1"; exit 1; }
+	grep -Eq '^FAIL  macros: 1 of 16 macros differ \(1 changed, 0 missing, 0 added\)$$' $(WIDE_RELEASE_CHECK_DIR)/flipped_macro.rpt
+	grep -Eq '^      u_psum/g_ram\[0\]\.u_ram/u_macro: fakeregfile_128x64 N where the reference has fakeregfile_128x64 FN$$' \
+	    $(WIDE_RELEASE_CHECK_DIR)/flipped_macro.rpt
+	grep -Eq '^1 of 9 groups differ from the reference$$' $(WIDE_RELEASE_CHECK_DIR)/flipped_macro.rpt
+	rm -f $(WIDE_FLIPPED_DEF)
+	@echo "the release comparison rejects a moved clock pin, a moved partial-sum macro, a grade period of 800 ps,"
+	@echo "and a derivative with two north pins swapped or a partial-sum macro flipped"
 
 # Write the reference
 # Run this on a build of release 1.0 only, for example with BUILD pointing at a fresh

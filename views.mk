@@ -11,11 +11,14 @@ VIEW_GDS := $(LAYOUT_DIR)/final.gds
 VIEW_INPUTS := $(VIEW_STAGE) $(VIEW_SPEF) $(VIEW_NETLIST) $(VIEW_GDS) $(FUNC_SDC) $(SHIFT_SDC)
 ABSTRACT_LEF := $(VIEWS_DIR)/$(DESIGN_TOP).lef
 BLOCK_SIZE := 209.952 131.220
+# Keep BLOCK_SIZE out of the recipes' environment. Given on the command line, as for the
+# derivative, it would be exported, and ls and du take it as their size unit.
+unexport BLOCK_SIZE
 KLAYOUT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
 
 include tools/views.mk
 
-.PHONY: views level-views compare-abstracts compare-abstracts-fails views-inside-fails compare-models compare-models-fails model-moves model-moves-fails
+.PHONY: views level-views wide-views compare-abstracts compare-abstracts-fails views-inside-fails compare-models compare-models-fails model-moves model-moves-fails
 
 # Fail on a missing view
 define need_view
@@ -57,7 +60,8 @@ define check_view
 	status=$${PIPESTATUS[0]}; grep -q '^views check $(1): passed$$' $(VIEW_CHECK_DIR)/$(1)$(3).log && test $$status -eq 0
 endef
 
-# Views of the frozen block, the ECO, the metal-only change and the 1.2 GHz grade
+# Views of the frozen block, the ECO, the metal-only change, the 1.2 GHz grade and the
+# derivative at slice width 4
 # Each level's views are written by a make of their own, from that level's layout. The
 # grade's constraints take its 833 ps period.
 views:
@@ -66,6 +70,7 @@ views:
 	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(VIEWS_ROOT)/metal LAYOUT_DIR=$(METAL_LAYOUT_DIR)
 	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(VIEWS_ROOT)/fast LAYOUT_DIR=$(FAST_DIR)/layout \
 	    CORE_PERIOD_PS=$(FAST_PERIOD_PS) GRADE_SETTINGS=$(FAST_SETTINGS)
+	$(MAKE) --no-print-directory wide-views
 	$(MAKE) --no-print-directory compare-abstracts
 	@# Both comparisons run, and either failing fails the views
 	@failed=; $(MAKE) --no-print-directory compare-models || failed="$$failed compare-models"; \
@@ -125,8 +130,22 @@ level-views:
 	@ls -l $(VIEWS_DIR) | grep -v '\.log$$'
 	@echo "views: written to $(VIEWS_DIR) and checked"
 
+# Views of the derivative
+# The derivative has an outline of its own, so its abstract and die checks take the
+# size from its settings' frozen_outline rather than BLOCK_SIZE.
+WIDE_VIEWS_DIR = $(VIEWS_ROOT)/wide
+WIDE_BLOCK_SIZE = $(shell sed -n 's/^set frozen_outline {\([0-9. ]*\)}$$/\1/p' $(WIDE_SETTINGS))
+
+wide-views:
+	@test "$(words $(WIDE_BLOCK_SIZE))" -eq 2 \
+	    || { echo "FAIL  views: $(WIDE_SETTINGS) has no frozen_outline of a width and a height"; exit 1; }
+	@echo "views: derivative at $(WIDE_BLOCK_SIZE) um from $(WIDE_SETTINGS)"
+	$(MAKE) --no-print-directory level-views VIEWS_DIR=$(WIDE_VIEWS_DIR) LAYOUT_DIR=$(WIDE_DIR)/layout \
+	    BLOCK_SIZE='$(WIDE_BLOCK_SIZE)' GRADE_SETTINGS=$(WIDE_SETTINGS)
+
 # Compare the other versions' abstracts with the frozen block's
-# The outline, the pins and the obstructions must be the same.
+# The outline, the pins and the obstructions must be the same. The derivative is left
+# out, as its outline and pin places are its own. make compare-release checks its pins.
 ABSTRACTS := $(VIEWS_ROOT)/frozen/$(DESIGN_TOP).lef $(VIEWS_ROOT)/eco/$(DESIGN_TOP).lef
 
 compare-abstracts:
@@ -177,7 +196,7 @@ views-inside-fails:
 # the other mode's, within the same 1 ps. Each mode's period is read from its written
 # constraints. The insertion delay that ideal clocks would take back out of the arcs is
 # printed beside them.
-MODEL_VERSIONS := frozen eco metal fast
+MODEL_VERSIONS := frozen eco metal fast wide
 
 compare-models:
 	@failed=0; \
@@ -224,8 +243,11 @@ compare-models-fails:
 # Report how far each port's arcs moved from one version to the next
 # Frozen block to late change, late change to metal-only change, and metal-only change
 # to the 1.2 GHz grade, for each mode and corner. The moves are reported, not judged; an unreadable model fails.
+# The derivative is the metal-only change's RTL at slice width 4, laid out again as the
+# grade is. It keeps the port names and budgets, so its moves from the metal-only change
+# are reported too.
 MODEL_MOVES_DIR := $(VIEWS_ROOT)/model_moves
-MODEL_STEPS := frozen:eco eco:metal metal:fast
+MODEL_STEPS := frozen:eco eco:metal metal:fast metal:wide
 
 model-moves:
 	@mkdir -p $(MODEL_MOVES_DIR)

@@ -548,13 +548,13 @@ def compare_named(reference, other, describe):
     return differences, counts, len(reference.keys() | other.keys())
 
 
-def describe_pin(reference, other):
-    parts = [f"{field} {other[field]} where the reference has {reference[field]}"
+def describe_pin(reference, other, source="the reference"):
+    parts = [f"{field} {other[field]} where {source} has {reference[field]}"
              for field in ("direction", "use", "edge") if reference[field] != other[field]]
     gone = [shape for shape in reference["shapes"] if shape not in other["shapes"]]
     new = [shape for shape in other["shapes"] if shape not in reference["shapes"]]
     if gone or new:
-        parts.append(f"{shape_text(new[0]) if new else 'no shape'} where the reference has "
+        parts.append(f"{shape_text(new[0]) if new else 'no shape'} where {source} has "
                      f"{shape_text(gone[0]) if gone else 'no shape'}"
                      + (f" ({len(new)} shapes new, {len(gone)} gone)" if len(gone) + len(new) > 2 else ""))
     return ", ".join(parts)
@@ -584,22 +584,21 @@ def describe_budget(reference, other):
     return f"{'; '.join(new) or 'no delay'} where the reference has {'; '.join(gone) or 'no delay'}"
 
 
-def compare(reference, view, layout_view, periods=()):
-    results = []
+def compare_edges(reference, view, report):
+    differences = []
+    for edge in EDGES:
+        wanted, found = reference["edges"][edge], view["edges"][edge]
+        if wanted != found:
+            position = next((index for index, (first, second) in enumerate(zip(wanted, found)) if first != second),
+                            min(len(wanted), len(found)))
+            differences.append(f"{edge}: {len(found)} pins where the reference has {len(wanted)}, first change "
+                               f"at position {position + 1}: {found[position] if position < len(found) else 'none'} "
+                               f"where the reference has {wanted[position] if position < len(wanted) else 'none'}")
+    sizes = ", ".join(f"{edge} {len(reference['edges'][edge])}" for edge in EDGES)
+    report(difference_line("pin order", len(EDGES), "edges", differences), f"pin order: {sizes} pins")
 
-    # Take the periods of a speed grade into the reference, which keeps every other figure
-    for mode, clock, period in periods:
-        clocks = reference["budgets"].get(mode, {}).get("clocks", {})
-        if clock not in clocks:
-            raise Unreadable(f"--period names clock {clock} in mode {mode}, which the reference lacks")
-        print(f"note  {mode} clock {clock}: period {period} in place of the reference's {clocks[clock]['period']}")
-        clocks[clock]["period"] = period
 
-    def report(passed, text):
-        if passed:
-            print(f"PASS  {text}")
-        results.append(passed)
-
+def compare_layout(reference, view, layout_view, report):
     # Outline
     outline = reference["outline"]
     outline_text = f"{outline[0]:.3f} x {outline[1]:.3f} um"
@@ -616,17 +615,7 @@ def compare(reference, view, layout_view, periods=()):
            f"abstract: {total} pins with the same direction, use, edge and shapes")
 
     # Pin order along each edge
-    differences = []
-    for edge in EDGES:
-        wanted, found = reference["edges"][edge], view["edges"][edge]
-        if wanted != found:
-            position = next((index for index, (first, second) in enumerate(zip(wanted, found)) if first != second),
-                            min(len(wanted), len(found)))
-            differences.append(f"{edge}: {len(found)} pins where the reference has {len(wanted)}, first change "
-                               f"at position {position + 1}: {found[position] if position < len(found) else 'none'} "
-                               f"where the reference has {wanted[position] if position < len(wanted) else 'none'}")
-    sizes = ", ".join(f"{edge} {len(reference['edges'][edge])}" for edge in EDGES)
-    report(difference_line("pin order", len(EDGES), "edges", differences), f"pin order: {sizes} pins")
+    compare_edges(reference, view, report)
 
     # Obstructions
     differences, counts, total = compare_named(reference["obstructions"], view["obstructions"],
@@ -643,6 +632,131 @@ def compare(reference, view, layout_view, periods=()):
     differences, counts, total = compare_named(reference["macros"], view["macros"], describe_macro)
     report(difference_line("macros", total, "macros", differences, counts),
            f"macros: {total} at the same master, origin and orientation")
+
+
+# Derivative in an outline of its own
+def pin_profile(pin):
+    # An edge pin keeps the layer and size of each shape. A supply pin spans the die, so
+    # its shapes follow the outline and only their layers and narrow sides are kept.
+    sizes = [[layer, round(x1 - x0, 3), round(y1 - y0, 3)] for layer, x0, y0, x1, y1 in pin["shapes"]]
+    if pin["edge"] is None:
+        shapes = sorted({(layer, min(width, height)) for layer, width, height in sizes})
+    else:
+        shapes = sorted(sizes)
+    return {"direction": pin["direction"], "use": pin["use"], "edge": pin["edge"],
+            "shapes": [list(shape) for shape in shapes]}
+
+
+def along_edge(pin):
+    along = 2 if pin["edge"] in ("west", "east") else 1
+    return min(shape[along] for shape in pin["shapes"])
+
+
+def report_pin_places(reference, view):
+    for edge in EDGES:
+        names = [name for name in view["edges"][edge] if reference["pins"].get(name, {}).get("edge") == edge]
+        if not names:
+            print(f"note  {edge} pins: none to place against the reference")
+            continue
+        own = {name: along_edge(view["pins"][name]) for name in names}
+        old = {name: along_edge(reference["pins"][name]) for name in names}
+        moved = max(names, key=lambda name: abs(own[name] - old[name]))
+        print(f"note  {edge} pins: {len(names)} from {min(own.values()):.3f} to {max(own.values()):.3f} um "
+              f"where the reference has {min(old.values()):.3f} to {max(old.values()):.3f} um, "
+              f"largest move {own[moved] - old[moved]:+.3f} um ({moved})")
+
+
+def own_obstructions(reference, outline):
+    # A reference shape over the whole die stands for the whole of the derivative's die
+    whole = [0.0, 0.0] + reference["outline"]
+    return {layer: sorted([0.0, 0.0] + outline if rect == whole else rect for rect in rects)
+            for layer, rects in reference["obstructions"].items()}
+
+
+def west_to_east(macros):
+    return [name for name, _ in sorted(macros.items(), key=lambda item: (item[1]["origin"], item[0]))]
+
+
+def compare_own_outline(reference, view, layout_view, outline, report):
+    # Outline
+    outline_text = f"{outline[0]:.3f} x {outline[1]:.3f} um"
+    wanted = reference["outline"]
+    if view["outline"] == outline and layout_view["die"] == [0.0, 0.0] + outline:
+        report(True, f"outline: {outline_text} in the abstract and the DEF, the derivative's own "
+                     f"(the reference has {wanted[0]:.3f} x {wanted[1]:.3f} um)")
+    else:
+        print(f"FAIL  outline: abstract {view['outline'][0]:.3f} x {view['outline'][1]:.3f} um, DEF die "
+              + " ".join(f"{value:.3f}" for value in layout_view["die"]) + f", the derivative's own {outline_text}")
+        report(False, "")
+
+    # Pins of the abstract by layer and size
+    profiles = {name: pin_profile(pin) for name, pin in reference["pins"].items()}
+    own_profiles = {name: pin_profile(pin) for name, pin in view["pins"].items()}
+    differences, counts, total = compare_named(profiles, own_profiles, describe_pin)
+    report(difference_line("abstract", total, "pins", differences, counts),
+           f"abstract: {total} pins with the same direction, use, edge, layers and sizes")
+
+    # Pin order along each edge
+    compare_edges(reference, view, report)
+    report_pin_places(reference, view)
+
+    # Obstructions
+    differences, counts, total = compare_named(own_obstructions(reference, outline), view["obstructions"],
+                                               describe_obstruction)
+    shapes = sum(len(rects) for rects in reference["obstructions"].values())
+    report(difference_line("obstructions", total, "layers", differences, counts),
+           f"obstructions: {total} layers, {shapes} shapes, those over the whole die over the derivative's")
+
+    # Pins of the DEF against the abstract
+    differences, counts, total = compare_named(view["pins"], layout_view["pins"],
+                                               lambda first, second: describe_pin(first, second, "the abstract"))
+    report(difference_line("DEF", total, "pins", differences, counts), f"DEF: {total} pins at the abstract's shapes")
+
+    # Macros by name, then their order from west to east
+    kept = {name: {"master": macro["master"], "orientation": macro["orientation"]}
+            for name, macro in reference["macros"].items()}
+    own_kept = {name: {"master": macro["master"], "orientation": macro["orientation"]}
+                for name, macro in view["macros"].items()}
+    differences, counts, total = compare_named(
+        kept, own_kept,
+        lambda first, second: f"{second['master']} {second['orientation']} where the reference has "
+                              f"{first['master']} {first['orientation']}")
+    report(difference_line("macros", total, "macros", differences, counts),
+           f"macros: {total} with the same master and orientation")
+    wanted_order, order = west_to_east(reference["macros"]), west_to_east(view["macros"])
+    differences = [f"position {index + 1}: {found} where the reference has {expected}"
+                   for index, (expected, found) in enumerate(zip(wanted_order, order)) if expected != found]
+    if len(wanted_order) != len(order):
+        differences.append(f"{len(order)} macros where the reference has {len(wanted_order)}")
+    report(difference_line("macro order", max(len(wanted_order), len(order)), "places", differences),
+           f"macro order: {len(order)} macros from west to east as in the reference")
+    for index, name in enumerate(order, 1):
+        origin = view["macros"][name]["origin"]
+        old = reference["macros"].get(name, {}).get("origin")
+        print(f"note  macro {index:2d} {name} at {origin[0]:.3f} {origin[1]:.3f}"
+              + (f" where the reference has {old[0]:.3f} {old[1]:.3f}" if old else ""))
+
+
+def compare(reference, view, layout_view, periods=(), own_outline=None):
+    results = []
+
+    # Take the periods of a speed grade into the reference, which keeps every other figure
+    for mode, clock, period in periods:
+        clocks = reference["budgets"].get(mode, {}).get("clocks", {})
+        if clock not in clocks:
+            raise Unreadable(f"--period names clock {clock} in mode {mode}, which the reference lacks")
+        print(f"note  {mode} clock {clock}: period {period} in place of the reference's {clocks[clock]['period']}")
+        clocks[clock]["period"] = period
+
+    def report(passed, text):
+        if passed:
+            print(f"PASS  {text}")
+        results.append(passed)
+
+    if own_outline is None:
+        compare_layout(reference, view, layout_view, report)
+    else:
+        compare_own_outline(reference, view, layout_view, own_outline, report)
 
     # Port budgets by mode
     for mode in sorted(reference["budgets"]):
@@ -782,6 +896,8 @@ def main():
     parser.add_argument("--reference", help="reference to compare with")
     parser.add_argument("--period", type=mode_period, action="append", default=[],
                         help="a speed grade's own clock period, as MODE:CLOCK=PERIOD, compared in place of the reference's")
+    parser.add_argument("--own-outline", nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="a derivative's own outline in um, whose pin and macro places are reported, not compared")
     parser.add_argument("--out", help="reference to write")
     parser.add_argument("--commit", help="commit of the build that the reference is generated from")
     parser.add_argument("--build", help="build folder, for the input names written to the reference")
@@ -792,6 +908,8 @@ def main():
         parser.error("generate needs --out, --commit and --build")
     if options.action == "compare" and not options.reference:
         parser.error("compare needs --reference")
+    if options.action == "generate" and options.own_outline:
+        parser.error("a reference is written from release 1.0's own outline, without --own-outline")
 
     try:
         if options.action == "compare":
@@ -801,9 +919,12 @@ def main():
             if sorted(modes) != sorted(reference["budgets"]):
                 raise Unreadable(f"constraints given for {', '.join(modes)}, the reference has "
                                  f"{', '.join(sorted(reference['budgets']))}")
+        own_outline = None
+        if options.own_outline:
+            own_outline = [microns(nanometres(value, 1, "--own-outline")) for value in options.own_outline]
         view, layout_view = build_view(options)
         if options.action == "compare":
-            return compare(reference, view, layout_view, options.period)
+            return compare(reference, view, layout_view, options.period, own_outline)
         return generate(options, view, layout_view)
     except (OSError, Unreadable, subprocess.CalledProcessError) as error:
         print(f"FAIL  input cannot be read: {error}")
