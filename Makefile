@@ -387,17 +387,18 @@ ECO_SIGNOFF_CONFIG := signoff/pisolite_npu_eco.toml
 eco-function: eco-unit-test eco-tests-fail-frozen
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_eco_function
 
-# The jobs fall in four groups that share no build folder: the block's function group
+# The jobs fall in five groups that share no build folder: the block's function group
 # (model, unit benches, sign-off's bench, coverage and mutants), the patched copies' group
 # (the ECO's and the metal-only change's benches), the block's flow group (synthesis and
-# placement with their checks, the equivalence proof and the early sign-off), and the
-# grade's group.
+# placement with their checks, the equivalence proof and the early sign-off), the
+# grade's group and the derivative's group.
 CI_FUNCTION := model-test unit-test unit-gate-fails route-overflow-fails signoff-function
 CI_COPIES := eco-function metal-function
 CI_FLOW := ci-flow check-floorplan-fails check-utilization-fails signoff-early
 CI_BLOCK := $(CI_FUNCTION) $(CI_COPIES) $(CI_FLOW)
 CI_FLOW_THREADS ?= 6
 CI_GRADE_THREADS ?= 4
+CI_WIDE_THREADS ?= 4
 
 .PHONY: ci-block ci-function ci-copies ci-flow-group
 ci-block: $(CI_BLOCK)
@@ -405,7 +406,7 @@ ci-function: $(CI_FUNCTION)
 ci-copies: $(CI_COPIES)
 ci-flow-group: $(CI_FLOW)
 
-# Run the four groups side by side
+# Run the five groups side by side
 # The patched copies are made first, so that the four makes only read them. Each line
 # of output carries the name of its group, and each group's time is printed at its end.
 define ci_group
@@ -414,16 +415,18 @@ define ci_group
 endef
 
 ci:
-	$(MAKE) --no-print-directory eco-source metal-source fast-source
-	@echo "ci: the block's function, copies and flow groups and the grade's group side by side"
+	$(MAKE) --no-print-directory eco-source metal-source fast-source wide-source
+	@echo "ci: the block's function, copies and flow groups, the grade's and the derivative's groups side by side"
 	@$(call ci_group,function,ci-function) & function=$$!; \
 	$(call ci_group,copies,ci-copies) & copies=$$!; \
 	$(call ci_group,flow,ci-flow-group THREADS=$(CI_FLOW_THREADS)) & flow=$$!; \
 	$(call ci_group,grade,ci-fast THREADS=$(CI_GRADE_THREADS)) & grade=$$!; \
+	$(call ci_group,wide,ci-wide THREADS=$(CI_WIDE_THREADS)) & wide=$$!; \
 	wait $$function; function_status=$$?; wait $$copies; copies_status=$$?; \
-	wait $$flow; flow_status=$$?; wait $$grade; grade_status=$$?; \
-	echo "ci: function ended with $$function_status, copies with $$copies_status, flow with $$flow_status, grade with $$grade_status"; \
-	test $$function_status -eq 0 && test $$copies_status -eq 0 && test $$flow_status -eq 0 && test $$grade_status -eq 0
+	wait $$flow; flow_status=$$?; wait $$grade; grade_status=$$?; wait $$wide; wide_status=$$?; \
+	echo "ci: function ended with $$function_status, copies with $$copies_status, flow with $$flow_status, grade with $$grade_status, derivative with $$wide_status"; \
+	test $$function_status -eq 0 && test $$copies_status -eq 0 && test $$flow_status -eq 0 && test $$grade_status -eq 0 \
+	    && test $$wide_status -eq 0
 
 # Layout picture
 # Cells are drawn only from 0.25 um a pixel down, and their outlines fill the image with
@@ -451,7 +454,7 @@ routed-picture: $(LAYOUT_DIR)/final.def
 # Sign-off
 # Everything is built from the RTL to the GDS, and the own checks run, before the
 # sign-off command. Use make -k to have it run when an own check fails.
-signoff: signoff-frozen signoff-eco signoff-metal signoff-fast
+signoff: signoff-frozen signoff-eco signoff-metal signoff-fast signoff-wide
 
 # SIGNOFF_FLAGS passes options to both sign-off runs, such as --record to write their
 # figures to runs/signoff.csv.

@@ -109,10 +109,10 @@ wide-function: wide-bench-patch wide-saturate-preset wide-unit-test wide-extra-b
 
 # Layout of the derivative
 # The block's rules, in a make whose build folder is build/wide. The derivative's
-# settings reach the flow as GRADE_SETTINGS and are, with this file, inputs of every
-# stage.
+# settings reach the flow as GRADE_SETTINGS and are an input of every stage. This file
+# holds nothing that a stage reads, so it is not one.
 WIDE_MAKE = $(MAKE) --no-print-directory BUILD=$(WIDE_DIR) RTL_DIR=$(WIDE_SRC)/rtl \
-    GRADE_SETTINGS=$(WIDE_SETTINGS) GRADE_INPUTS="wide.mk $(WIDE_SETTINGS)" \
+    GRADE_SETTINGS=$(WIDE_SETTINGS) GRADE_INPUTS="$(WIDE_SETTINGS)" \
     SIGNOFF_CONFIG=$(WIDE_SIGNOFF_CONFIG) PICTURE=runs/images/$(DESIGN_TOP)_wide_placed.png \
     ROUTED_PICTURE=runs/images/$(DESIGN_TOP)_wide_routed.png
 
@@ -145,3 +145,31 @@ WIDE_TARGETS ?=
 
 wide-do: $(WIDE_SRC)/design.json
 	$(WIDE_MAKE) $(WIDE_TARGETS)
+
+# Spare groups of the derivative
+# The groups come from the derivative's own DEF, so every flop there must lie within
+# reach of a complete group, as in the frozen block.
+WIDE_SPARES_DIR := $(WIDE_DIR)/spares
+
+.PHONY: wide-check-spares signoff-wide
+
+wide-check-spares: $(WIDE_SRC)/design.json
+	$(WIDE_MAKE) $(WIDE_DIR)/layout/final.def
+	@mkdir -p $(WIDE_SPARES_DIR)
+	$(CHECK_SPARES) --reference $(WIDE_DIR)/layout/final.def --def $(WIDE_DIR)/layout/final.def --version frozen \
+	    | tee $(WIDE_SPARES_DIR)/wide.rpt; test $${PIPESTATUS[0]} -eq 0
+
+# Sign-off of the derivative
+# The copy passes its unit benches, its bench patch and saturation run checks, its
+# layout is built to the GDS, and the block's own checks run on it, before the sign-off
+# command.
+signoff-wide: wide-bench-patch wide-saturate-preset wide-unit-test wide-extra-bench wide-check-spares
+	$(WIDE_MAKE) signoff-frozen SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+# Jobs of the derivative in CI
+# Its copy's checks, tests and bench, its synthesis, the proof of that netlist against
+# the copy's RTL, and the early sign-off of its constraints on that netlist.
+.PHONY: ci-wide
+ci-wide: wide-function wide-bench-patch-fails wide-saturate-preset-fails
+	$(WIDE_MAKE) synth equivalence-synth
+	signoff run $(WIDE_SIGNOFF_CONFIG) --early $(WIDE_DIR)/synth/$(DESIGN_TOP).v
