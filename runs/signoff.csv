@@ -73,3 +73,20 @@ pisolite_npu_metal,synth_cells,47507
 pisolite_npu_metal,tile_cycles_at_slice_width_4,5500.5
 pisolite_npu_metal,timed_endpoints,37748
 pisolite_npu_metal,wire_length_um,410505
+pisolite_npu_wide,bench_slice_width,4
+pisolite_npu_wide,bench_tile_cycles,5601
+pisolite_npu_wide,cell_area_um2,11139.8
+pisolite_npu_wide,core_area_um2,33136.1
+pisolite_npu_wide,die_area_um2,33260.5
+pisolite_npu_wide,die_aspect,1.59402
+pisolite_npu_wide,excepted_endpoints,280
+pisolite_npu_wide,exceptions,14
+pisolite_npu_wide,hold_slack_ns,0.010369
+pisolite_npu_wide,max_delays_ns,0.943
+pisolite_npu_wide,period_ns,0.943
+pisolite_npu_wide,power_mw,109.737
+pisolite_npu_wide,setup_slack_ns,0.038491
+pisolite_npu_wide,synth_cells,67225
+pisolite_npu_wide,tile_cycles_at_slice_width_4,5601
+pisolite_npu_wide,timed_endpoints,49508
+pisolite_npu_wide,wire_length_um,546882
