@@ -494,7 +494,7 @@ route-overflow-fails:
 # Slack classes
 # The worst slack of every check class, by mode and corner, from the sign-off reports of
 # each level. SLACK_CLASSES names the file that keeps the tables.
-SIGNOFF_LEVELS := $(DESIGN_TOP) $(DESIGN_TOP)_eco $(DESIGN_TOP)_metal $(DESIGN_TOP)_fast
+SIGNOFF_LEVELS := $(DESIGN_TOP) $(DESIGN_TOP)_eco $(DESIGN_TOP)_metal $(DESIGN_TOP)_fast $(DESIGN_TOP)_wide
 SLACK_CLASSES ?= $(BUILD)/slack_classes.rst
 
 slack-classes:

@@ -523,3 +523,50 @@ found (I1 to I5).
        given in the README with any overrun and its cause
      - The measured CI run: 13 min 19 s on a clean clone of ``7e97152``,
        with the block's jobs in three groups beside the grade's (run 16, README)
+
+Release 1.4
+-----------
+
+Release 1.4 adds a derivative of the block at ``SLICE_WIDTH = 4``,
+``pisolite_npu_wide``, in its own outline with the block's edges, pin order,
+port budgets, macros and clocking. Its plan was read against the
+requirements and the whole plan, and its area, outline, channel, density,
+cycle, power and cell budgets were recomputed. Three faults were found (J1 to
+J3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - A timing patch that costs one idle cycle per pixel (``I = 3``) gives
+       slices of about 330 cycles and a tile of about 7,900 cycles. That
+       passes the requirement's 10,500 but gives only 1.4 times the block's
+       throughput, and the slice width figure comes from the bench's
+       parameter, so it cannot catch it
+     - serious
+     - The derivative's own goal, ``bench_tile_cycles`` at most 5,800, beside
+       the requirement's limit, and the bench's slice width held at 4
+     - Sign-off's ``goals`` on the derivative (``bench_tile_cycles`` 5,601,
+       ``bench_slice_width`` 4) and the workload run (run 17)
+   * - J2
+     - The energy per tile did not name the cycle count it used, and a check
+       from the plan's estimated 10,368 cycles gives 985 nJ, not 1,045 nJ
+     - lesser
+     - Both figures at 943 ps from measured cycle counts: the block's 11,001
+       and the derivative's own
+     - The run record's power and tile figures: 1,044.5 nJ for the block
+       (100.69 mW over 11,001 cycles) and 579.6 nJ for the derivative
+       (109.74 mW over 5,601 cycles), run 17
+   * - J3
+     - The load phase reads ``S`` words of the projection table, ``2S`` of the
+       depthwise table and, above ``Cin = 16``, ``2S`` of the expansion table,
+       not ``S`` of each, so the slice grows by about 4 cycles at ``S = 4``
+     - moderate
+     - The cycle budget states the words read and about 5,600 cycles a tile
+     - The workload run's ``tile_cycles``: 5,601 (run 17)

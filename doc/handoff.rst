@@ -145,6 +145,22 @@ its model's ``max_transition`` of 320 ps (about 35 fF). Keep the load on
 checks. Sign-off times the grade at 833 ps with +38.9 ps of setup at SS, and
 that, not the model's ``minimum_period``, is the grade's period.
 
+The derivative at slice width 4
+-------------------------------
+
+The derivative ``pisolite_npu_wide`` is a block of its own size,
+230.256 x 144.450 um, with the block's pins in the same order, layers and
+sizes at its own places, the same macros in the same order and
+orientations, and the same port budgets (``make compare-release`` compares
+those with release 1.0 and reports the places). ``make views`` writes its
+views to ``build/views/wide`` from ``build/wide/layout`` and checks the
+abstract against the outline in ``flow/wide.tcl``, so ``make wide-gds`` and
+its routed netlist (``make wide-do WIDE_TARGETS=routed-netlist``) must have
+run first. Its functional and shift models agree to within 0.33 ps, and
+its ``minimum_period`` of ``clk`` is 910.1 ps at SS in both. Every arc
+differs from the 943 ps block's by more than 1 ps (up to 397.7 ps at SS), so
+time the chip top with the derivative's own models.
+
 Views
 -----
 
@@ -451,6 +467,40 @@ The removal check shows no paths in every mode and corner, because sta.tsv, whic
 
 The minimum period check is not reported in shift SS, shift TT, shift FF, because min_period.rpt is empty there.
 
+The derivative's table comes from its sign-off in run 17, on the layout of
+that run, not yet from a release build.
+
+.. csv-table:: Worst slack by check, pisolite_npu_wide (ps)
+   :header: "Check", "func SS", "func TT", "func FF", "shift SS", "shift TT", "shift FF"
+   :widths: 22 13 13 13 13 13 13
+
+   "setup", "+38.5", "+231.4", "+305.5", "+594.2", "+713.0", "+782.7"
+   "output setup", "+173.9", "+275.0", "+329.3", "+5559.2", "+5701.2", "+5778.5"
+   "hold", "+26.6", "+16.0", "+10.4", "+26.6", "+16.0", "+10.4"
+   "output hold", "+101.6", "+66.4", "+46.6", "+101.6", "+66.4", "+46.6"
+   "recovery", "+827.1", "+865.8", "+886.6", "+827.1", "+865.8", "+886.6"
+   "removal", "no paths", "no paths", "no paths", "no paths", "no paths", "no paths"
+   "clock gating setup", "+232.6", "+438.2", "+552.3", "+9289.6", "+9495.2", "+9609.3"
+   "clock gating hold", "+214.2", "+151.8", "+118.0", "+284.7", "+198.8", "+152.1"
+   "pulse width", "+403.1", "+423.6", "+430.3", "+4931.6", "+4952.1", "+4958.8"
+   "minimum period", "+786.0", "+786.0", "+786.0", "not reported", "not reported", "not reported"
+
+Endpoints of the worst paths, pisolite_npu_wide:
+
+* setup: ``u_expand/product[2][7][14]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT, func FF), ``u_ring/core_config[25]$_DFFE_PP_/D`` (shift, all corners)
+* output setup: ``scan_out[2]`` (func SS), ``m_axis_tvalid`` (func TT, func FF), ``scan_out[15]`` (shift, all corners)
+* hold: ``u_output/g_lane[4].u_requant/rounded_shift[2]$_DFF_P_/SI`` (every mode and corner)
+* output hold: ``cam_out_data[105]`` (every mode and corner)
+* recovery: ``u_ring_reset_in_core/release2$_DFF_PN0_/RESETN`` (every mode and corner)
+* clock gating setup: ``u_expand/u_clock_gate/u_icg/ENA`` (every mode and corner)
+* clock gating hold: ``u_psum/g_ram[1].u_ram/u_read_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift, all corners)
+* pulse width: ``u_output/g_lane[0].u_requant/rounded[15]$_DFF_P_/CLK`` (func SS, func FF, shift SS, shift FF), ``u_output/g_lane[0].u_requant/rounded[41]$_DFF_P_/CLK`` (func TT, shift TT)
+* minimum period: ``u_dw_tables/u_ram0/u_macro/clk`` (func, all corners)
+
+The removal check shows no paths in every mode and corner, because sta.tsv, which runs to its end row, lists no slack row of that class.
+
+The minimum period check is not reported in shift SS, shift TT, shift FF, because min_period.rpt is empty there.
+
 Constraints
 -----------
 
@@ -560,6 +610,18 @@ redoes nothing. These targets build or check one part:
    * - ``make fast-unit-test``, ``make fast-unit-mutants``
      - The grade's unit benches, and the output stage's bench against four
        mutants of the token copies
+   * - ``make wide-source``, ``make wide-synth``, ``make wide-place``,
+       ``make wide-gds``, ``make wide-do WIDE_TARGETS=...``
+     - The derivative's copy in ``build/wide/src`` and its netlist,
+       placement and layout in ``build/wide``, or any rule of the block on it
+   * - ``make wide-bench-patch``, ``make wide-saturate-preset`` and their
+       ``-fails`` targets
+     - The derivative's testbench patch changes only the slice width, and
+       the saturation run's patch is the generator's
+   * - ``make wide-unit-test``, ``make wide-bench``, ``make wide-paths``,
+       ``make wide-check-spares``, ``make signoff-wide``
+     - The derivative's unit benches, bench, placed paths, spare groups and
+       sign-off
    * - ``make check-spares``, ``make check-spares-fails``
      - The spare groups on the three final DEFs, and the planted failures
        (a group removed, an input untied)

@@ -233,3 +233,34 @@ top. Three things change there:
 
 All figures of the grade come from run 14, a layout of the working build,
 not yet from a release run.
+
+The derivative at slice width 4
+-------------------------------
+
+The derivative ``pisolite_npu_wide`` runs four expanded channels per pass,
+so a tile of a 16-96-16 layer takes 5,601 cycles in place of 11,001 at the
+same 943 ps clock. Its function, ports, port budgets, clocks, resets and
+modes are the block's. It is a larger hard block, so the chip top places it
+as a block of its own:
+
+* Outline: 230.256 x 144.450 um (33,260.5 um²), against 209.952 x
+  131.220 um. The pins stand on the same edges, in the same order, on the
+  same layers and with the same sizes as the block's, at the derivative's
+  own places (``make compare-release``). The west and east pins run from
+  86.64 to 142.27 um, the north pins from 2.40 to 227.42 um and the south
+  pins from 17.62 to 211.97 um. The macros keep the block's order and
+  orientations along the south edge.
+* Timing models: use the derivative's own (``build/views/wide``). Against
+  the metal-only change its arcs moved by up to 397.7 ps at SS
+  (``ring_out_data`` from ``ring_clk``; ``m_axis_tdata`` 201.4 ps,
+  ``s_axis_tdata`` setup 114.5 ps), so time the chip top with them
+  (``make model-moves``, run 17).
+* Power and supply current: on the sustained workload at TT it draws
+  109.7 mW, so about 157 mA enter the supply pins at 0.7 V, against 144 mA
+  for the metal-only change. Its ceiling is 130 mW (186 mA). The static IR
+  drop inside the block is 1.28%. The energy of a tile falls from about
+  1,045 nJ to 580 nJ. Run the chip top's grid IR and power checks with these
+  figures.
+
+The figures come from run 17, the derivative's first full layout and its
+sign-off, not yet from a release build.

@@ -761,3 +761,82 @@ read-data and input registers, the accumulate and the output stage's
 ``sum_in`` registers, which placement puts in the partial-sum channel), and
 the grade plans them at 42%, as the placement shows them at 45%. The band
 then starts at 61.7%, under its 62%.
+Derivative at slice width 4
+---------------------------
+
+``pisolite_npu_wide`` is the block at ``SLICE_WIDTH = 4``, for a chip that
+needs twice the throughput at the same 943 ps clock. It is a hard block of
+its own, with the block's edges, pin order, port names, port budgets,
+macros and clocking in a larger outline. Everything else in this
+specification holds for it as written, with ``S = 4``.
+
+Function
+~~~~~~~~
+
+The derivative behaves exactly as the metal-only change. Its copy,
+``build/wide/src``, is the released RTL with the late change's and the
+metal-only change's patches, followed by the patches in ``wide/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Patch
+     - Change and reason
+   * - ``0_wide_copy``
+     - The copy's own paths in its ``design.json``
+   * - ``1_slice_width``
+     - ``SLICE_WIDTH = 4`` in ``npu_pkg``
+   * - ``2_bench_slice_width``
+     - The testbench's ``SLICE_WIDTH`` parameter at 4, its only change
+       (``make wide-bench-patch``)
+   * - ``3_saturate_preset``
+     - The saturation run's register file preset on the write that ends at
+       the same expanded channel as the block's (after slice 1 in place of
+       slice 3), so the case and its expected output are unchanged. Written
+       by ``wide/saturate_preset.py``
+
+No timing patch was needed. On the trial placement the worst setup path
+at SS had +51.8 ps before the clock tree (run 17).
+
+The function does not depend on ``S``, so the reference model and the cases
+are the block's. At ``S = 4`` the expansion array has 4 rows of 8
+multipliers, the depthwise unit 20 multipliers over two cycles, and each
+projection lane sums four products in place of two. Every cycle rule holds:
+the camera bus takes exactly two cycles, each partial-sum word is written at
+most four cycles after its read and never in the cycle of its read, and the
+accumulate runs in one cycle. The store's assertions check the write rules
+in every simulation.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A tile of a 16-96-16 layer takes 24 slices at ``S = 4``. Each slice has the
+100 window pixels at 2 cycles, the pipeline turn-around and a load phase
+that reads ``S`` words of the projection table, ``2S`` words of the
+depthwise table and, when ``Cin`` is above 16, ``2S`` words of the expansion
+table. The load phase is therefore about 4 cycles longer than at ``S = 2``,
+and a tile takes about 5,600 cycles. The testbench measures 5,601 (run 17).
+The requirement's limit is 10,500 cycles at ``S = 4``, and the derivative's
+own goal is at most 5,800, half the block's measured 11,001 with the longer
+load phase and some margin. A one-pixel edge tile revisits a partial-sum
+word no sooner than 18 cycles later.
+
+Outline and densities
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the block's rule from the derivative's own synthesis:
+the macro area (13,763.9 um²) plus the standard-cell area with scan
+flip-flops (10,453.6 um²) divided by 0.54, at 1.6:1 with the long side
+east-west. The trial synthesis at 943 ps gave 67,062 cells (9,590.7 um²,
+11,845 flip-flops, buffers and ties aside), and the die is 230.256 x
+144.450 um (33,260.5 um², aspect 1.594). The outline is held from the trial
+on (``flow/wide.tcl``).
+
+The macro wall is the block's, in the same order and orientations along the
+south edge. It takes about 167 um of the width, so the six channels share the
+remaining 63 um by the block's channel weights (1.0, 1.0, 1.0, 1.0, 1.2 and
+0.8): 10.48 um each, 12.58 um for the partial-sum pair and 8.37 um east of
+it. At a channel density of 40% the band starts at 61.2% of its rows
+(13,720 um² of rows, against 5,134 um² in the channels), and the starting
+utilization is 53.8% (54.1% with the 43 spare groups).
