@@ -82,7 +82,7 @@ wide-saturate-preset: $(METAL_SRC)/design.json
 wide-saturate-preset-fails: $(METAL_SRC)/design.json
 	@mkdir -p $(WIDE_TESTS)
 	@$(WIDE_SATURATE_WRITE) > $(WIDE_TESTS)/saturate_preset.patch 2> /dev/null
-	@if cmp -s $(WIDE_TESTS)/saturate_preset.patch tests/cases/wide_bench/saturate_preset_stale.patch; then \
+	@if cmp -s $(WIDE_TESTS)/saturate_preset.patch tests/cases/wide_saturate/stale.patch; then \
 	    echo "FAIL  wide-saturate-preset-fails: the stale patch passed"; exit 1; \
 	else \
 	    echo "PASS  wide-saturate-preset-fails: the stale patch differs from the generator's"; \
