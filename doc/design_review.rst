@@ -553,7 +553,8 @@ J3).
      - The derivative's own goal, ``bench_tile_cycles`` at most 5,800, beside
        the requirement's limit, and the bench's slice width held at 4
      - Sign-off's ``goals`` on the derivative (``bench_tile_cycles`` 5,601,
-       ``bench_slice_width`` 4) and the workload run (run 17)
+       ``bench_slice_width`` 4) and the workload run (run 17; the same in
+       release 1.4's clean build, run 19)
    * - J2
      - The energy per tile did not name the cycle count it used, and a check
        from the plan's estimated 10,368 cycles gives 985 nJ, not 1,045 nJ
@@ -562,11 +563,11 @@ J3).
        and the derivative's own
      - The run record's power and tile figures: 1,044.5 nJ for the block
        (100.69 mW over 11,001 cycles) and 579.6 nJ for the derivative
-       (109.74 mW over 5,601 cycles), run 17
+       (109.74 mW over 5,601 cycles), run 17, and the same in run 19
    * - J3
      - The load phase reads ``S`` words of the projection table, ``2S`` of the
        depthwise table and, above ``Cin = 16``, ``2S`` of the expansion table,
        not ``S`` of each, so the slice grows by about 4 cycles at ``S = 4``
      - moderate
      - The cycle budget states the words read and about 5,600 cycles a tile
-     - The workload run's ``tile_cycles``: 5,601 (run 17)
+     - The workload run's ``tile_cycles``: 5,601 (runs 17 and 19)

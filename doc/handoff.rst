@@ -467,8 +467,9 @@ The removal check shows no paths in every mode and corner, because sta.tsv, whic
 
 The minimum period check is not reported in shift SS, shift TT, shift FF, because min_period.rpt is empty there.
 
-The derivative's table comes from its sign-off in run 17, on the layout of
-that run, not yet from a release build.
+The derivative's table comes from its sign-off in run 17. Release 1.4's
+clean build (run 19) rebuilt the same final DEF, and ``make slack-classes``
+on its sign-off reports gave the same rows for all five levels.
 
 .. csv-table:: Worst slack by check, pisolite_npu_wide (ps)
    :header: "Check", "func SS", "func TT", "func FF", "shift SS", "shift TT", "shift FF"

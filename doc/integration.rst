@@ -231,8 +231,9 @@ top. Three things change there:
   (run 14). Run the chip top's grid IR and power checks again with these
   figures, since the IR limit is shared between the levels.
 
-All figures of the grade come from run 14, a layout of the working build,
-not yet from a release run.
+All figures of the grade come from run 14, a layout of the working build.
+The clean builds of releases 1.3 and 1.4 (runs 15 and 19) rebuilt the same
+final DEF, and their release runs passed with the same figures.
 
 The derivative at slice width 4
 -------------------------------
@@ -263,4 +264,5 @@ as a block of its own:
   figures.
 
 The figures come from run 17, the derivative's first full layout and its
-sign-off, not yet from a release build.
+sign-off. Release 1.4's clean build (run 19) rebuilt the same final DEF and
+gave the same sign-off figures.

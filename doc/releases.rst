@@ -128,3 +128,45 @@ run 15's sign-off stands for it.
 * The output stage's rules are in the specification, the grade's bench cites
   them, and ``make fast-output-proofs`` proves that the stage's outputs
   cannot show the lane 7 reset mutant.
+
+Release 1.4
+-----------
+
+Commit ``9a2d8d8``, runs 17 and 19. It adds the derivative
+``pisolite_npu_wide``: the RTL with both changes at ``SLICE_WIDTH = 4``
+(``wide/``), laid out at 943 ps in its own outline of 230.256 x 144.450 um
+with release 1.0's pins, pin order, port budgets and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Level
+     - ``make signoff`` (1 h 54 min with the layouts)
+     - Release run
+   * - ``pisolite_npu``
+     - ``SIGNOFF PASS``, 28 passed
+     - ``SIGNOFF PASS``, 29 passed
+   * - ``pisolite_npu_eco``
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - ``pisolite_npu_metal``
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - ``pisolite_npu_fast``
+     - ``SIGNOFF PASS``, 28 passed
+     - ``SIGNOFF PASS``, 29 passed
+   * - ``pisolite_npu_wide``
+     - ``SIGNOFF PASS``, 28 passed
+     - ``SIGNOFF PASS``, 29 passed
+
+* ``lock`` and ``record`` pass in all five release runs. ``make
+  compare-release`` finds the four released levels equal to release 1.0 in
+  outline, pins, pin order, macros and port budgets, and the derivative
+  equal in pins, pin order, macro order and port budgets in its own outline.
+* The four released layouts keep release 1.3's final DEF digests; the
+  derivative's is ``e1e89b7f1d35...``, the same as run 17's.
+* Closed in this release: the derivative's setup at 943 ps (+38.5 ps at SS),
+  hold (+10.4 ps at FF), power 109.7 mW (at most 130 mW), 5,601 cycles a tile
+  (goal 5,800), SLVT 13.9% of cells, IR drop 1.28%, 43 spare groups with the
+  worst flop at 25.9 um, and 20 scan-hop hold buffers.

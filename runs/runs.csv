@@ -17,3 +17,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 16,2026-12-23,7e97152,grade models and global route measured; CI in four groups,38.9,0,4.3,0,0,7998,16_grade_models_and_route.rst
 17,2026-12-23,76d1e89,derivative at slice width 4: trial and first full layout,38.5,0,10.4,0,0,11140,17_wide_trial_and_layout.rst
 18,2026-12-23,56e4702,release 1.3.1: hand-off notes; layouts rebuilt with release 1.3's digests,38.9,0,4.3,0,0,7998,18_release_1_3_1.rst
+19,2026-12-23,9a2d8d8,release 1.4: clean build and release runs of five levels (slack worst over levels; area the derivative's),38.5,0,4.3,0,0,11140,19_release_1_4.rst
