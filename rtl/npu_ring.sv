@@ -92,7 +92,11 @@ module npu_ring
   logic       armed;
   logic       request_in_core;
   logic       ring_reset_seen;
+  logic       ring_reset_seen_high;
   logic       ring_reset_outstanding;
+  logic       core_reset_seen;
+  logic       core_reset_seen_high;
+  logic       core_reset_outstanding;
 
   status_t    snapshot;
   logic       status_request;
@@ -258,20 +262,50 @@ module npu_ring
     .q   (ring_reset_seen)
   );
 
+  // Each reset of either domain leaves the core unarmed until the ring's own
+  // copy of that reset has been seen asserted and then released. The ring
+  // holds its request low throughout its copy, so a request that it raised
+  // before cancelling has left the synchronizer by then, whereas at the first
+  // sight of the copy a request raised at the same ring edge may still be a
+  // cycle behind. This covers resets that end in the core before the ring has
+  // acted on them, however short.
   always_ff @(posedge clk) begin
     if (ring_reset_in_core) begin
       ring_reset_outstanding <= 1'b1;
+      ring_reset_seen_high <= ring_reset_seen;
     end else if (ring_reset_seen) begin
+      ring_reset_seen_high <= 1'b1;
+    end else if (ring_reset_seen_high) begin
       ring_reset_outstanding <= 1'b0;
+      ring_reset_seen_high <= 1'b0;
+    end
+  end
+
+  npu_sync #(
+    .WIDTH (1)
+  ) u_core_reset_sync (
+    .clk (clk),
+    .d   (core_reset_in_ring),
+    .q   (core_reset_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      core_reset_outstanding <= 1'b1;
+      core_reset_seen_high <= core_reset_seen;
+    end else if (core_reset_seen) begin
+      core_reset_seen_high <= 1'b1;
+    end else if (core_reset_seen_high) begin
+      core_reset_outstanding <= 1'b0;
+      core_reset_seen_high <= 1'b0;
     end
   end
 
   // Arm the core side once it has seen the request low, so that a request
-  // left over from before a reset of either domain is never taken. A short
-  // ring reset pulse can end in the core before the ring has acted on it,
-  // so the core also waits for the ring's own reset.
+  // left over from before a reset of either domain, or raised for a commit
+  // that the reset cancelled, is never taken.
   always_ff @(posedge clk) begin
-    if (reset || ring_reset_in_core || ring_reset_outstanding) begin
+    if (reset || ring_reset_in_core || ring_reset_outstanding || core_reset_outstanding) begin
       armed <= 1'b0;
     end else if (!request_in_core) begin
       armed <= 1'b1;
