@@ -50,6 +50,8 @@ include tools/tools.mk
 include tools/sim.mk
 
 .PHONY: synth floorplan place ci-flow picture check-floorplan check-floorplan-fails check-utilization-fails clean-layout FORCE
+# Routed checks
+.PHONY: check-floorplan-final check-slvt-fails
 .PHONY: cts route gds clock-report clock-report-fails routed-picture signoff signoff-frozen signoff-eco reset-bound reset-bound-fails hold-report
 .PHONY: ci model-test unit-test bench signoff-function signoff-early routed-netlist equivalence-routed own-checks eco-function
 
@@ -460,8 +462,28 @@ signoff: signoff-frozen signoff-eco signoff-metal signoff-fast signoff-wide
 # figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff-frozen: $(LAYOUT_DIR)/final.gds $(CLOCK_REPORT) $(RESET_BOUND_REPORT) $(HOLD_REPORT) check-floorplan own-checks
+signoff-frozen: $(LAYOUT_DIR)/final.gds $(CLOCK_REPORT) $(RESET_BOUND_REPORT) $(HOLD_REPORT) check-floorplan-final \
+    check-slvt-fails own-checks
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+# Floorplan check of the routed layout
+# The clock tree and the timing repairs add and swap cells after placement, so the
+# SLVT share is counted on the final DEF.
+check-floorplan-final: $(LAYOUT_DIR)/final.def
+	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl \
+	    --netlist $(DESIGN_NETLIST) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# Show the check failing on a layout above the SLVT cap
+# LVT and RVT cells of the final DEF turn SLVT in DEF order until SLVT is just over
+# 26% of the cells that the check counts.
+check-slvt-fails: $(LAYOUT_DIR)/final.def scripts/slvt_over_cap.py
+	python3 scripts/slvt_over_cap.py --def $< --share 0.26 --out $(LAYOUT_DIR)/slvt_over_cap.def
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/slvt_over_cap.def --settings flow/settings.tcl \
+	    --netlist $(DESIGN_NETLIST) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(LAYOUT_DIR)/slvt_over_cap.rpt; \
+	status=$$?; grep -E 'SLVT|failed' $(LAYOUT_DIR)/slvt_over_cap.rpt; test $$status -eq 1
+	grep -Eq '^FAIL  SLVT 26\.0% of [0-9]+ cells at most 25%' $(LAYOUT_DIR)/slvt_over_cap.rpt
+	rm -f $(LAYOUT_DIR)/slvt_over_cap.def
+	@echo "the floorplan check rejects a final layout with 26% SLVT"
 
 # Own checks of the routed layout
 # The scan shift and reset runs take the routed netlist, and equivalence proves it.
