@@ -22,6 +22,17 @@ WRITE_GATE_TEST_ENABLE_HIGH_FAILURES := \
 READ_REGISTER_EVERY_CYCLE_FAILURES := \
     '^FAIL cycle [0-9]+: rd_data changed without a capture'
 
+# A ring node whose core side arms as soon as its own reset ends must take a commit
+# that a short core reset just after the commit's byte 3 cancelled.
+CORE_RESET_WAIT_UNMENDED_FAILURES := \
+    '^FAIL at [0-9]+ ns: cfg_pending rose for a commit cancelled by a short core reset \(0\.3 ns pulse 0\.6 ns after byte 3\)' \
+    '^FAIL at [0-9]+ ns: cfg_pending rose for a commit cancelled by a short core reset \(14\.0 ns pulse 1\.0 ns after byte 3\)' \
+    '^FAIL at [0-9]+ ns: cfg_pending rose for a commit cancelled by a short core reset \(2\.0 ns pulse 5\.0 ns after byte 3\)' \
+    '^FAIL at [0-9]+ ns: cfg_pending rose for a commit cancelled by a short core reset \(1\.0 ns pulse 15\.0 ns after byte 3\)' \
+    '^FAIL at [0-9]+ ns: core after a commit cancelled by a short core reset \(.*\): core holds [0-9a-f]+ valid 1' \
+    '^FAIL at [0-9]+ ns: STATUS after a commit cancelled by a short core reset \(.*\): read 13 from 10, expected 03' \
+    '^FAIL npu_ring, [0-9]+ errors'
+
 .PHONY: unit-gate-fails
 
 # Run the unit benches on one broken copy
@@ -44,4 +55,5 @@ unit-gate-fails:
 	$(call unit_fails_case,ungated_macro_clock,npu_sram_gate,$(UNGATED_MACRO_CLOCK_FAILURES))
 	$(call unit_fails_case,write_gate_test_enable_high,npu_sram_gate,$(WRITE_GATE_TEST_ENABLE_HIGH_FAILURES))
 	$(call unit_fails_case,read_register_every_cycle,npu_table_pair,$(READ_REGISTER_EVERY_CYCLE_FAILURES))
-	@echo "the unit benches reject an ungated SRAM clock, a write gate held open and a read register that loads in every cycle"
+	$(call unit_fails_case,core_reset_wait_unmended,npu_ring,$(CORE_RESET_WAIT_UNMENDED_FAILURES))
+	@echo "the unit benches reject an ungated SRAM clock, a write gate held open, a read register that loads in every cycle and a ring node that takes a commit cancelled by a short core reset"

@@ -61,7 +61,7 @@ module npu_ring_tb;
   task automatic fail(input string what);
     $display("FAIL at %0t ns: %s", $time / 1000, what);
     errors++;
-    if (errors > 10) begin
+    if (errors > 20) begin
       $display("FAIL npu_ring, too many errors");
       $finish;
     end
@@ -169,6 +169,14 @@ module npu_ring_tb;
       takes++;
   end
 
+  // Take a commit a cycle after seeing it pending, as a sequencer ready to switch
+  logic switch_ready = 1'b0;
+
+  always @(posedge clk) begin
+    if (switch_ready && cfg_pending)
+      take_enable = 1'b1;
+  end
+
   // Configurations as written over the ring
   typedef struct packed {
     logic [1:0] cin_groups;
@@ -258,6 +266,33 @@ module npu_ring_tb;
       fail("cfg_pending for a cancelled commit");
   end
 
+  // Watch cfg_pending for a commit that a short core reset cancelled
+  logic  cancelled_watch = 1'b0;
+  string cancelled_pulse;
+
+  always @(posedge clk) begin
+    if (cancelled_watch && cfg_pending) begin
+      fail($sformatf("cfg_pending rose for a commit cancelled by a short core reset (%s)", cancelled_pulse));
+      cancelled_watch = 1'b0;
+    end
+  end
+
+  // Send a commit and pulse rst_n a given time after the ring takes its byte 3
+  task automatic commit_with_core_pulse(input real offset_ns, input real length_ns);
+    ring_byte(NODE, 1'b1, $urandom_range(0, 2));
+    ring_byte(OP_COMMIT, 1'b0, $urandom_range(0, 2));
+    ring_byte(8'h00, 1'b0, $urandom_range(0, 2));
+    ring_byte(8'($urandom), 1'b0, $urandom_range(0, 2));
+    fork
+      ring_idle();
+      begin
+        @(posedge ring_clk);
+        #(offset_ns);
+        pulse_pin(1'b0, length_ns);
+      end
+    join
+  endtask
+
   initial begin
     config_t first;
     config_t second;
@@ -266,6 +301,8 @@ module npu_ring_tb;
     logic [7:0] status;
     logic [15:0] tiles;
     int start_takes;
+    real short_offsets[4] = '{0.6, 1.0, 5.0, 15.0};
+    real short_lengths[4] = '{0.3, 14.0, 2.0, 1.0};
 
     // Power up with both resets
     #40;
@@ -469,6 +506,41 @@ module npu_ring_tb;
     pending_forbidden = 1'b0;
     check_core('0, 1'b0, "core after a reset that followed a switch");
     expect_read(8'h10, 8'h03, "STATUS after a reset that followed a switch");
+
+    // Short core reset just after a commit's byte 3, with the sequencer ready to
+    // switch. The ring raises its request before its own copy of the reset
+    // cancels it, and the core is out of reset by then.
+    $display("  short core reset just after a commit");
+    foreach (short_offsets[round]) begin
+      third = random_config();
+      write_config(third);
+      cancelled_pulse = $sformatf("%0.1f ns pulse %0.1f ns after byte 3", short_lengths[round], short_offsets[round]);
+      $display("    %s", cancelled_pulse);
+      switch_ready = 1'b1;
+      cancelled_watch = 1'b1;
+      commit_with_core_pulse(short_offsets[round], short_lengths[round]);
+      wait (core_reset_in_ring);
+      wait (!core_reset_in_ring);
+      repeat (10) @(posedge ring_clk);
+      cancelled_watch = 1'b0;
+      switch_ready = 1'b0;
+      take_enable = 1'b0;
+      check_core('0, 1'b0, $sformatf("core after a commit cancelled by a short core reset (%s)", cancelled_pulse));
+      repeat (10) @(posedge ring_clk);
+      expect_read(8'h10, 8'h03, $sformatf("STATUS after a commit cancelled by a short core reset (%s)", cancelled_pulse));
+
+      // Send the commit again, which the core must take
+      start_takes = takes;
+      ring_commit();
+      wait_pending(1'b1, 10, "commit after a short core reset");
+      take_enable = 1'b1;
+      wait (takes == start_takes + 1);
+      take_enable = 1'b0;
+      @(posedge clk);
+      #0.1;
+      check_core(third, 1'b1, "core after a commit that followed a short core reset");
+      wait_status(2, 1'b0, "commit_pending after a commit that followed a short core reset");
+    end
 
     $display("  %0d bytes forwarded and checked", bytes_forwarded);
     if (errors == 0)
