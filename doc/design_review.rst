@@ -179,10 +179,13 @@ Findings
      - After a short core reset the core takes the commit that the reset
        cancelled, because the ring's request is still high
      - serious
-     - After a core reset the core ignores the request until it has seen it
-       low once. The ring sees every core reset, however short, and drops
-       its request
-     - Bench run ``core_reset`` (short pulse while a commit is pending)
+     - After a core reset the core takes no request until the ring's own
+       copy of that reset has asserted and ended, and then until it has
+       seen the request low. The ring sees every core reset, however short,
+       and holds its request low throughout its copy
+     - Bench run ``core_reset`` (short pulse while a commit is pending) and
+       the ring's unit bench, which pulses ``rst_n`` for 0.3 to 14 ns just
+       after a commit's byte 3
 
 Late change
 -----------

@@ -167,16 +167,17 @@ After an error the stream input resynchronizes as follows.
        up to and including that one are dropped without a further error
 
 The payload beats of a packet in error that were already accepted stay
-written. A weight table written by such a packet is not marked loaded, so it
-must be sent again in full. An input tile in error is discarded, and its
+written. This includes the beat on which the error is found. A weight
+table written by such a packet is not marked loaded, so it must be sent
+again in full. An input tile in error is discarded, and its
 buffer is given to the next tile packet.
 
 After a core reset the stream input drops beats up to and including the next
 beat that carries ``s_axis_tlast``, without an error. The DMA must therefore
 send one flush beat with ``s_axis_tlast`` set after every core reset, before
-its first packet. The flush beat's data is ignored. This rule keeps a packet
-that a reset has cut in the middle from being read as headers, because the
-rest of such a packet can hold any data, the marker included.
+its first packet. The flush beat's data is ignored. The DMA abandons a packet
+that the reset cut and never sends its rest (Resets), so the flush beat is
+the first beat after the reset and ends the drop.
 
 Flow control
 ~~~~~~~~~~~~
@@ -190,8 +191,10 @@ waits, with ``s_axis_tready`` at 0, until its destination is free:
   loaded already. A table is loaded when a packet without error has written
   it. The layer switch frees all three next-layer copies.
 
-While a packet's destination is free, ``s_axis_tready`` may still drop for
-single cycles. The DMA must keep every beat valid until it is transferred.
+Outside a core reset, ``s_axis_tready`` drops for single cycles at most,
+except while a payload waits for its destination and for up to four cycles
+before the payload of a tile packet that follows another tile packet. The
+DMA must keep every beat valid until it is transferred.
 
 Input tiles
 ~~~~~~~~~~~
@@ -406,9 +409,13 @@ loaded, and a configuration commit is pending. The engine takes the
 decision at the clock edge where all three hold, and the layer switch takes
 place at the next edge: the next-layer tables become current, their loaded
 flags clear, the committed configuration becomes the core's configuration,
-and the commit is acknowledged. A switch once decided completes, even when a
-ring reset reaches the core in between, so the core then holds the whole new
-configuration. Every layer needs its own commit, even when its
+and the commit is acknowledged. The switch takes place at most 3
+``ring_clk`` cycles after the commit's byte 3 arrives, 6 ``clk`` cycles after
+the last beat of the last table and 6 ``clk`` cycles after the previous layer
+has finished, whichever is latest, and ``commit_pending`` reads 0 from 4
+``ring_clk`` cycles after the switch. A switch once decided completes, even
+when a ring reset reaches the core in between, so the core then holds the
+whole new configuration. Every layer needs its own commit, even when its
 configuration equals the last one. Without a commit the engine waits, and a
 fourth table header then holds ``s_axis_tready`` at 0 until the commit arrives.
 
@@ -452,14 +459,15 @@ at 0 may come between the bytes.
        register's value
 
 Every byte leaves on ``ring_out_*`` exactly two ``ring_clk`` cycles after it
-arrived, with its valid and frame bits, whether or not the packet is
-addressed to this block. The only change is the data byte of a read
+arrived, with its valid and frame bits, whether or not the packet is addressed
+to this block. A byte sampled at ``ring_clk`` edge n is on ``ring_out_*`` at
+edge n + 2, as on the camera bus. The only change is the data byte of a read
 addressed to this block. A packet addressed to this block takes effect when
 its byte 3 arrives. A byte with ``ring_in_frame`` at 1 always starts a new
 packet, so a packet that is cut short is dropped. A read of an unmapped
-address returns 0, and writes to read-only or unmapped addresses are
-ignored, except the clearing write of ``commit_overrun`` described under
-Registers. Writes take effect in the order in which they arrive.
+address returns 0, and writes to read-only or unmapped addresses are ignored,
+except the clearing write of ``commit_overrun`` described under Registers.
+Writes take effect in the order in which they arrive.
 
 Registers
 ~~~~~~~~~
@@ -524,13 +532,14 @@ pending, and never disturb the committed copy.
      - ``TILES_LO``
      - ro
      - 0
-     - Tiles finished since the core reset, bits [7:0]
+     - Tiles finished since the core reset, modulo 65,536, bits [7:0]
    * - 0x13
      - ``TILES_HI``
      - ro
      - 0
      - Bits [15:8] of the same count, from the same snapshot as the last
-       read of ``TILES_LO``
+       read of ``TILES_LO``. 0 after a ring reset until the next read of
+       ``TILES_LO``
    * - 0x14
      - ``LAYERS``
      - ro
@@ -560,11 +569,13 @@ Status crossing
 
 ``STATUS`` bits [0], [1] and [4], ``TABLES``, the tile count and the layer
 count are core values. They reach the ring as one snapshot, so a read
-returns values that the core held together in one cycle. The core takes a
-new snapshot as soon as the previous one has reached the ring, which takes
-about 4 ring cycles. A read of ``TILES_LO`` freezes the high byte of the same
-snapshot, and a read of ``TILES_HI`` returns that frozen byte, so a count read
-low byte first is never torn across a carry.
+returns values that the core held together in one cycle. A new snapshot
+starts when the handshake of the last one has completed, about every 6
+``ring_clk`` cycles, and a read returns values that the core held within the
+9 ``ring_clk`` cycles before its byte 3 arrived. A read of ``TILES_LO``
+freezes the high byte of the same snapshot, and a read of ``TILES_HI``
+returns that frozen byte, so a count read low byte first is never torn
+across a carry.
 
 Where requests meet
 -------------------
@@ -633,7 +644,13 @@ below are those of the internal reset.
        stream input drops beats to the next ``tlast`` once released. The
        tile and layer counts and ``stream_error`` clear. The ring and its
        registers keep running, but a commit pending in the ring is cancelled
-       (``commit_pending`` clears) and must be sent again.
+       (``commit_pending`` clears) and must be sent again. A commit whose
+       byte 3 arrives from the 2nd ``ring_clk`` edge after ``rst_n`` falls
+       until the 4th edge after it rises is dropped, and ``commit_pending``
+       stays 0. A core reset also resets the DMA's side of both streams. The
+       DMA drives ``s_axis_tvalid`` low during it, abandons the packet that
+       it cut and sends the flush beat first. The output tile that the reset
+       cuts ends without ``m_axis_tlast``, and the DMA discards it.
    * - ``ring_rst_n`` alone
      - ``ring_out_valid`` falls in the cycle in which the ring's reset
        asserts, and nothing is forwarded until it is released. The ring
@@ -651,7 +668,8 @@ in which the logic behind it is out of reset: ``s_axis_tready`` rises in
 that cycle, and a ring byte arriving in the first ``ring_clk`` cycle after
 the ring's reset is released is forwarded and decoded.
 
-After a core reset alone the core ignores a commit request from the ring
-until it has seen the request line low once, so a commit that the reset
-cancelled is never taken by the core after the reset ends, however short the
-reset was.
+After a reset of either domain the core takes no commit request from the
+ring until the ring's own copy of that reset has asserted and ended and the
+core has then seen the request line low. The ring holds the request low
+throughout its copy of the reset, so a commit that the reset cancelled is
+never taken by the core after the reset ends, however short the reset was.

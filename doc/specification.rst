@@ -324,12 +324,15 @@ the clock.
 Configuration crosses from ``ring_clk`` to ``clk`` as a held copy under a
 four-phase request and acknowledge, each through a two-stage ``npu_sync``. The
 ring holds the copy stable from request until acknowledge, and the core
-captures it only at a layer switch. Status crosses the other way as a
-snapshot under its own request and acknowledge, started by the core and
-repeated as soon as the previous one completes. Each domain sees the other's
-reset, so a reset of either domain cancels a transfer in flight on both
-sides. After its own reset the core ignores the request until it has seen
-it low once. Every crossing path is bounded by
+captures it only at a layer switch. Status crosses the other way as a snapshot
+under its own request and acknowledge, started by the core and repeated as
+soon as the previous one completes. Each domain sees the other's reset, so a
+reset of either domain cancels a transfer in flight on both sides. After a
+reset of either domain the core takes no request until the ring's own copy of
+that reset, seen through a two-stage ``npu_sync``, has asserted and ended, and
+then until it has seen the request low. The ring holds the request low
+throughout its copy, so a request raised for a commit that the reset cancelled
+has left the synchronizer by then. Every crossing path is bounded by
 ``set_max_delay -ignore_clock_latency`` of one core period, with
 ``set_false_path -hold``.
 
