@@ -16,9 +16,11 @@ set accumulate_margin 0
 set macro_clock_lead_by_pin {u_psum/*/u_macro/wclk {-20 0}}
 
 # Channel density
-# The 833 ps netlist leaves the band at 62.4% of its rows when the channels start at
+# The 833 ps netlist leaves the band at 63.0% of its rows when the channels start at
 # 40%. The logic beside the macros by its data flow (the read-data and input registers,
 # the accumulate and the output stage's sum_in registers, which the placer already puts
-# in the partial-sum channel) takes two points more of the channels, as the placement
-# shows (45% there).
-set channel_density_target 0.42
+# in the partial-sum channel) takes three points more of the channels. With the
+# channels held to the block's 44% while the cells spread, the placer still left 62.4%
+# of the band's rows to synthesized cells, so the grade holds them to 46%.
+set channel_density_target 0.43
+set channel_place_density 0.46
