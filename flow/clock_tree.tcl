@@ -378,6 +378,47 @@ for {set round 1} {$round <= 5} {incr round} {
     }
 }
 
+# Drop a delay stage where the window is out of reach
+# A hang that still leads by less than the window, less the guard, has not reached it
+# from the earliest tap with the fastest cells, so it gives up a delay cell and is
+# searched again. The guard is what the repairs and routing may still move a lead.
+proc drop_delay_stage {chain} {
+    global macro_cells
+    set cell [lindex $chain end]
+    set input [[$cell findITerm A] getNet]
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    set index [lsearch -exact $macro_cells $cell]
+    set macro_cells [lreplace $macro_cells $index $index]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    lrange $chain 0 end-1
+}
+foreach scene $scenes {
+    set register_mean($scene) [mean [dict values [pin_arrivals $registers $scene]]]
+}
+dict for {inst search} $macro_search {
+    lassign $search chain macro_pin candidates
+    lassign [lead_window [get_full_name $macro_pin]] lead_low lead_high
+    lassign [measure_lead $macro_pin] cost slow fast
+    while {min($slow, $fast) < $lead_low - $macro_clock_lead_guard && [llength $chain] > 1} {
+        set chain [drop_delay_stage $chain]
+        puts "dropped a delay cell of [get_full_name $macro_pin], [expr {[llength $chain] - 1}] left"
+        dict set macro_search $inst [list $chain $macro_pin $candidates]
+        tune_macro $chain $macro_pin $candidates
+        lassign [measure_lead $macro_pin] cost slow fast
+    }
+}
+
 # Report the leads
 foreach scene $scenes {
     set register_mean($scene) [mean [dict values [pin_arrivals $registers $scene]]]

@@ -78,8 +78,9 @@ reason = "the reset pins are held inactive while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.request", "u_ring.acknowledge", "u_ring.status_request", "u_ring.status_acknowledge", "u_ring_reset_sync.u_sync.stage2"]
-reason = "four-phase handshakes of the configuration commit and the status snapshot, and the ring reset seen by the core, each through npu_sync"
+from = ["u_ring.request", "u_ring.acknowledge", "u_ring.status_request", "u_ring.status_acknowledge", "u_ring_reset_sync.u_sync.stage2",
+    "u_core_reset_in_ring.u_sync.stage2"]
+reason = "four-phase handshakes of the configuration commit and the status snapshot, and the ring's own reset and its copy of the core reset seen by the core, each through npu_sync"
 
 [[crossing]]
 scheme = "qualified"
