@@ -330,8 +330,9 @@ Sign-off times setup, hold, recovery, removal, clock gating and pulse width
 in ``func`` and ``shift`` at SS, TT and FF. The tables below give the worst
 slack of each check for every level, with the endpoint of each worst path.
 They were written by ``make slack-classes`` (``scripts/slack_classes.py``)
-from the sign-off reports of release 1.3's clean build (run 15), the
-``timing/<mode>/<corner>`` folders of each level. Setup and hold on output
+from the sign-off reports of run 20, in which every level was laid out anew
+after the ring's reset wait was mended, the ``timing/<mode>/<corner>``
+folders of each level. Setup and hold on output
 ports stand in rows of their own. A setup or hold check on the enable of a
 clock gate counts as clock gating; the timer infers no other gating check.
 Pulse width is sign-off's own figure for every clock pin, and the minimum
@@ -347,27 +348,27 @@ false.
    :header: "Check", "func SS", "func TT", "func FF", "shift SS", "shift TT", "shift FF"
    :widths: 22 13 13 13 13 13 13
 
-   "setup", "+41.6", "+220.0", "+295.4", "+583.4", "+694.7", "+756.6"
-   "output setup", "+130.2", "+244.7", "+312.3", "+5465.0", "+5632.5", "+5723.8"
-   "hold", "+28.1", "+16.8", "+8.6", "+28.1", "+16.8", "+8.6"
-   "output hold", "+102.9", "+66.1", "+46.1", "+102.9", "+66.1", "+46.1"
-   "recovery", "+877.9", "+900.5", "+910.6", "+877.9", "+900.5", "+910.6"
+   "setup", "+40.0", "+238.5", "+309.6", "+664.5", "+758.5", "+809.9"
+   "output setup", "+196.6", "+288.5", "+342.5", "+5526.2", "+5676.7", "+5762.1"
+   "hold", "+24.3", "+15.9", "+8.2", "+24.3", "+15.9", "+8.2"
+   "output hold", "+102.6", "+67.1", "+46.2", "+102.6", "+67.1", "+46.2"
+   "recovery", "+862.8", "+887.8", "+901.0", "+862.8", "+887.8", "+901.0"
    "removal", "no paths", "no paths", "no paths", "no paths", "no paths", "no paths"
-   "clock gating setup", "+297.4", "+486.1", "+590.9", "+9354.4", "+9543.1", "+9647.9"
-   "clock gating hold", "+226.6", "+159.7", "+122.0", "+267.0", "+184.5", "+137.7"
-   "pulse width", "+404.8", "+426.3", "+433.4", "+4933.3", "+4955.1", "+4962.0"
+   "clock gating setup", "+236.8", "+411.3", "+509.4", "+9293.8", "+9468.3", "+9566.4"
+   "clock gating hold", "+237.0", "+167.8", "+126.2", "+286.7", "+195.3", "+143.7"
+   "pulse width", "+403.1", "+421.1", "+428.3", "+4931.6", "+4949.9", "+4957.0"
    "minimum period", "+786.0", "+786.0", "+786.0", "not reported", "not reported", "not reported"
 
 Endpoints of the worst paths, pisolite_npu:
 
-* setup: ``u_expand/g_lane[0].u_requant/product_low[32]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
-* output setup: ``m_axis_tvalid`` (func, all corners), ``ring_out_valid`` (shift, all corners)
-* hold: ``u_output/g_lane[0].u_requant/product_low[0]$_DFF_P_/SI`` (func SS, shift SS), ``u_depthwise/product[0][3][0]$_DFF_P_/SI`` (func TT, shift TT), ``u_stream_in/beat_data[1]$_DFF_P_/D`` (func FF, shift FF)
-* output hold: ``scan_out[8]`` (every mode and corner)
-* recovery: ``u_ring_reset_in_core/release2$_DFF_PN0_/RESETN`` (every mode and corner)
-* clock gating setup: ``u_output/u_clock_gate/u_icg/ENA`` (every mode and corner)
-* clock gating hold: ``u_proj_tables/u_ram1/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift SS), ``u_project/u_clock_gate/u_icg/ENA`` (shift TT, shift FF)
-* pulse width: ``u_obuf/capture$_DFF_P_/CLK`` (func SS, shift SS), ``u_output/sum_in[1][7]$_DFF_P_/CLK`` (func TT, func FF, shift TT), ``u_ibuf/res_data1[3]$_DFFE_PP_/CLK`` (shift FF)
+* setup: ``u_output/g_lane[5].u_requant/product_high[26]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
+* output setup: ``s_axis_tready`` (func, all corners), ``scan_out[15]`` (shift, all corners)
+* hold: ``u_output/g_lane[6].u_requant/rounded[11]$_DFF_P_/SI`` (func SS, func TT, shift SS, shift TT), ``u_ring/in_data[1]$_DFF_P_/D`` (func FF, shift FF)
+* output hold: ``cam_out_addr[13]`` (every mode and corner)
+* recovery: ``u_ring_reset_sync/release2$_DFF_PN0_/RESETN`` (every mode and corner)
+* clock gating setup: ``u_expand/u_clock_gate/u_icg/ENA`` (every mode and corner)
+* clock gating hold: ``u_proj_tables/u_ram0/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift, all corners)
+* pulse width: ``u_output/out_shift[0][1]$_DFFE_PP_/CLK`` (every mode and corner)
 * minimum period: ``u_dw_tables/u_ram0/u_macro/clk`` (func, all corners)
 
 The removal check shows no paths in every mode and corner, because sta.tsv, which runs to its end row, lists no slack row of that class.
@@ -378,27 +379,27 @@ The minimum period check is not reported in shift SS, shift TT, shift FF, becaus
    :header: "Check", "func SS", "func TT", "func FF", "shift SS", "shift TT", "shift FF"
    :widths: 22 13 13 13 13 13 13
 
-   "setup", "+41.6", "+220.6", "+295.9", "+583.4", "+694.7", "+756.6"
-   "output setup", "+130.6", "+245.2", "+312.6", "+5465.0", "+5632.5", "+5723.8"
-   "hold", "+28.1", "+16.8", "+8.6", "+28.1", "+16.8", "+8.6"
-   "output hold", "+101.5", "+64.9", "+44.9", "+101.5", "+64.9", "+44.9"
-   "recovery", "+877.9", "+900.5", "+910.6", "+877.9", "+900.5", "+910.6"
+   "setup", "+40.0", "+239.6", "+309.8", "+664.5", "+758.5", "+809.9"
+   "output setup", "+197.1", "+287.8", "+342.6", "+5526.2", "+5676.7", "+5762.1"
+   "hold", "+24.3", "+15.9", "+8.2", "+24.3", "+15.9", "+8.2"
+   "output hold", "+103.4", "+66.5", "+46.5", "+103.4", "+66.5", "+46.5"
+   "recovery", "+862.8", "+887.8", "+901.0", "+862.8", "+887.8", "+901.0"
    "removal", "no paths", "no paths", "no paths", "no paths", "no paths", "no paths"
-   "clock gating setup", "+297.5", "+486.1", "+590.9", "+9354.5", "+9543.1", "+9647.9"
-   "clock gating hold", "+226.5", "+159.6", "+121.9", "+267.0", "+184.1", "+137.5"
-   "pulse width", "+404.8", "+426.3", "+433.3", "+4933.3", "+4955.0", "+4961.9"
+   "clock gating setup", "+236.7", "+411.3", "+509.4", "+9293.7", "+9468.3", "+9566.4"
+   "clock gating hold", "+237.1", "+167.9", "+126.3", "+286.7", "+195.3", "+143.7"
+   "pulse width", "+403.0", "+421.0", "+428.2", "+4931.5", "+4949.7", "+4956.9"
    "minimum period", "+786.0", "+786.0", "+786.0", "not reported", "not reported", "not reported"
 
 Endpoints of the worst paths, pisolite_npu_eco:
 
-* setup: ``u_expand/g_lane[0].u_requant/product_low[32]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
-* output setup: ``m_axis_tvalid`` (func, all corners), ``ring_out_valid`` (shift, all corners)
-* hold: ``u_output/g_lane[0].u_requant/product_low[0]$_DFF_P_/SI`` (func SS, shift SS), ``u_depthwise/product[0][3][0]$_DFF_P_/SI`` (func TT, shift TT), ``u_stream_in/beat_data[1]$_DFF_P_/D`` (func FF, shift FF)
-* output hold: ``scan_out[8]`` (every mode and corner)
-* recovery: ``u_ring_reset_in_core/release2$_DFF_PN0_/RESETN`` (every mode and corner)
-* clock gating setup: ``u_output/u_clock_gate/u_icg/ENA`` (every mode and corner)
-* clock gating hold: ``u_proj_tables/u_ram1/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift SS), ``u_project/u_clock_gate/u_icg/ENA`` (shift TT, shift FF)
-* pulse width: ``u_obuf/capture$_DFF_P_/CLK`` (func SS, shift SS), ``u_output/sum_in[1][7]$_DFF_P_/CLK`` (func TT, func FF, shift TT, shift FF)
+* setup: ``u_output/g_lane[5].u_requant/product_high[26]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
+* output setup: ``s_axis_tready`` (func, all corners), ``scan_out[15]`` (shift, all corners)
+* hold: ``u_output/g_lane[6].u_requant/rounded[11]$_DFF_P_/SI`` (func SS, func TT, shift SS, shift TT), ``u_ring/in_data[1]$_DFF_P_/D`` (func FF, shift FF)
+* output hold: ``cam_out_addr[13]`` (every mode and corner)
+* recovery: ``u_ring_reset_sync/release2$_DFF_PN0_/RESETN`` (every mode and corner)
+* clock gating setup: ``u_expand/u_clock_gate/u_icg/ENA`` (every mode and corner)
+* clock gating hold: ``u_proj_tables/u_ram0/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift, all corners)
+* pulse width: ``u_output/out_shift[0][1]$_DFFE_PP_/CLK`` (every mode and corner)
 * minimum period: ``u_dw_tables/u_ram0/u_macro/clk`` (func, all corners)
 
 The removal check shows no paths in every mode and corner, because sta.tsv, which runs to its end row, lists no slack row of that class.
@@ -409,27 +410,27 @@ The minimum period check is not reported in shift SS, shift TT, shift FF, becaus
    :header: "Check", "func SS", "func TT", "func FF", "shift SS", "shift TT", "shift FF"
    :widths: 22 13 13 13 13 13 13
 
-   "setup", "+41.6", "+220.6", "+295.9", "+534.6", "+665.3", "+737.4"
-   "output setup", "+130.7", "+245.1", "+312.6", "+5423.1", "+5605.2", "+5704.8"
-   "hold", "+28.1", "+16.8", "+8.5", "+28.1", "+16.8", "+8.5"
-   "output hold", "+101.6", "+64.9", "+44.9", "+101.6", "+64.9", "+44.9"
-   "recovery", "+877.9", "+900.5", "+910.6", "+877.9", "+900.5", "+910.6"
+   "setup", "+40.0", "+238.9", "+309.8", "+575.1", "+704.0", "+776.1"
+   "output setup", "+195.8", "+287.9", "+342.1", "+5480.7", "+5648.7", "+5743.7"
+   "hold", "+24.3", "+15.9", "+8.2", "+24.3", "+15.9", "+8.2"
+   "output hold", "+103.0", "+67.2", "+46.4", "+103.0", "+67.2", "+46.4"
+   "recovery", "+862.8", "+887.8", "+901.0", "+862.8", "+887.8", "+901.0"
    "removal", "no paths", "no paths", "no paths", "no paths", "no paths", "no paths"
-   "clock gating setup", "+297.4", "+486.1", "+590.9", "+9354.4", "+9543.1", "+9647.9"
-   "clock gating hold", "+226.5", "+159.6", "+121.9", "+267.1", "+184.1", "+137.5"
-   "pulse width", "+404.8", "+426.3", "+433.3", "+4933.3", "+4955.0", "+4961.9"
+   "clock gating setup", "+236.7", "+411.2", "+509.4", "+9293.7", "+9468.2", "+9566.4"
+   "clock gating hold", "+237.1", "+167.9", "+126.3", "+286.9", "+195.4", "+143.8"
+   "pulse width", "+403.0", "+421.0", "+428.2", "+4931.5", "+4949.7", "+4956.9"
    "minimum period", "+786.0", "+786.0", "+786.0", "not reported", "not reported", "not reported"
 
 Endpoints of the worst paths, pisolite_npu_metal:
 
-* setup: ``u_expand/g_lane[0].u_requant/product_low[32]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
-* output setup: ``m_axis_tvalid`` (func, all corners), ``ring_out_valid`` (shift, all corners)
-* hold: ``u_output/g_lane[0].u_requant/product_low[0]$_DFF_P_/SI`` (func SS, shift SS), ``u_depthwise/product[0][3][0]$_DFF_P_/SI`` (func TT, shift TT), ``u_stream_in/beat_data[1]$_DFF_P_/D`` (func FF, shift FF)
-* output hold: ``scan_out[8]`` (every mode and corner)
-* recovery: ``u_ring_reset_in_core/release2$_DFF_PN0_/RESETN`` (every mode and corner)
-* clock gating setup: ``u_output/u_clock_gate/u_icg/ENA`` (every mode and corner)
-* clock gating hold: ``u_proj_tables/u_ram1/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift SS), ``u_project/u_clock_gate/u_icg/ENA`` (shift TT, shift FF)
-* pulse width: ``u_obuf/capture$_DFF_P_/CLK`` (func SS, shift SS), ``u_output/sum_in[1][7]$_DFF_P_/CLK`` (func TT, func FF, shift TT, shift FF)
+* setup: ``u_output/g_lane[5].u_requant/product_high[26]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
+* output setup: ``s_axis_tready`` (func, all corners), ``ring_out_valid`` (shift, all corners)
+* hold: ``u_output/g_lane[6].u_requant/rounded[11]$_DFF_P_/SI`` (func SS, func TT, shift SS, shift TT), ``u_ring/in_data[1]$_DFF_P_/D`` (func FF, shift FF)
+* output hold: ``cam_out_addr[13]`` (every mode and corner)
+* recovery: ``u_ring_reset_sync/release2$_DFF_PN0_/RESETN`` (every mode and corner)
+* clock gating setup: ``u_expand/u_clock_gate/u_icg/ENA`` (every mode and corner)
+* clock gating hold: ``u_proj_tables/u_ram0/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift, all corners)
+* pulse width: ``u_output/out_shift[0][1]$_DFFE_PP_/CLK`` (every mode and corner)
 * minimum period: ``u_dw_tables/u_ram0/u_macro/clk`` (func, all corners)
 
 The removal check shows no paths in every mode and corner, because sta.tsv, which runs to its end row, lists no slack row of that class.
@@ -440,62 +441,58 @@ The minimum period check is not reported in shift SS, shift TT, shift FF, becaus
    :header: "Check", "func SS", "func TT", "func FF", "shift SS", "shift TT", "shift FF"
    :widths: 22 13 13 13 13 13 13
 
-   "setup", "+38.9", "+165.6", "+213.9", "+531.9", "+631.6", "+686.7"
-   "output setup", "+106.9", "+193.5", "+243.7", "+5574.9", "+5706.9", "+5780.7"
-   "hold", "+27.7", "+14.8", "+4.3", "+27.7", "+14.8", "+4.3"
-   "output hold", "+89.1", "+61.6", "+45.6", "+89.1", "+61.6", "+45.6"
-   "recovery", "+746.6", "+773.3", "+788.0", "+746.6", "+773.3", "+788.0"
+   "setup", "+39.1", "+186.6", "+233.4", "+504.7", "+611.5", "+671.4"
+   "output setup", "+89.8", "+192.2", "+251.0", "+5552.4", "+5692.1", "+5769.7"
+   "hold", "+23.3", "+12.4", "+1.1", "+23.3", "+12.4", "+1.1"
+   "output hold", "+92.4", "+66.1", "+50.8", "+92.4", "+66.1", "+50.8"
+   "recovery", "+820.8", "+822.9", "+825.8", "+820.8", "+822.9", "+825.8"
    "removal", "no paths", "no paths", "no paths", "no paths", "no paths", "no paths"
-   "clock gating setup", "+176.6", "+368.3", "+473.7", "+9343.6", "+9535.3", "+9640.7"
-   "clock gating hold", "+217.2", "+145.2", "+103.4", "+260.4", "+183.9", "+139.1"
-   "pulse width", "+341.7", "+367.5", "+377.8", "+4925.2", "+4951.0", "+4961.3"
+   "clock gating setup", "+218.6", "+386.0", "+479.0", "+9385.6", "+9553.0", "+9646.0"
+   "clock gating hold", "+252.4", "+176.3", "+133.2", "+266.6", "+186.4", "+142.2"
+   "pulse width", "+349.8", "+366.7", "+373.0", "+4933.3", "+4950.2", "+4956.5"
    "minimum period", "+676.0", "+676.0", "+676.0", "not reported", "not reported", "not reported"
 
 Endpoints of the worst paths, pisolite_npu_fast:
 
-* setup: ``u_expand/g_lane[1].u_requant/product_high[25]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT), ``u_cam_pipe/stage1_data[57]$_DFF_P_/D`` (func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
-* output setup: ``m_axis_tvalid`` (func, all corners), ``ring_out_valid`` (shift, all corners)
-* hold: ``u_ring/in_data[1]$_DFF_P_/D`` (every mode and corner)
-* output hold: ``cam_out_data[74]`` (func SS, func TT, shift SS, shift TT), ``cam_out_data[16]`` (func FF, shift FF)
-* recovery: ``u_ring_reset_in_core/release2$_DFF_PN0_/RESETN`` (every mode and corner)
+* setup: ``u_output/g_lane[7].u_requant/product_high[17]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT), ``u_cam_pipe/stage1_data[100]$_DFF_P_/D`` (func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
+* output setup: ``s_axis_tready`` (func, all corners), ``ring_out_valid`` (shift, all corners)
+* hold: ``u_stream_in/beat_data[4]$_DFF_P_/D`` (func SS, func TT, shift SS, shift TT), ``u_psum/operand[2][5]$_DFFE_PP_/SI`` (func FF, shift FF)
+* output hold: ``cam_out_data[20]`` (every mode and corner)
+* recovery: ``u_ring_reset_in_core/release1$_DFF_PN0_/RESETN`` (func SS, shift SS), ``u_core_reset_in_ring/release2$_DFF_PN0_/RESETN`` (func TT, func FF, shift TT, shift FF)
 * clock gating setup: ``u_output/u_clock_gate/u_icg/ENA`` (every mode and corner)
-* clock gating hold: ``u_psum/g_ram[1].u_ram/u_write_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift, all corners)
-* pulse width: ``u_ring/snapshot[20]$_DFFE_PP_/CLK`` (func SS, shift SS), ``u_psum/stored[5][22]$_DFFE_PP_/CLK`` (func TT, shift TT), ``u_psum/stored[2][26]$_DFFE_PP_/CLK`` (func FF, shift FF)
+* clock gating hold: ``u_exp_tables/u_ram1/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_project/u_clock_gate/u_icg/ENA`` (shift, all corners)
+* pulse width: ``u_project/weight[0][6][3]$_DFFE_PP_/CLK`` (func SS, shift SS), ``u_psum/stored[7][19]$_DFFE_PP_/CLK`` (func TT, shift TT), ``u_obuf/ram_wdata[37]$_DFF_P_/CLK`` (func FF, shift FF)
 * minimum period: ``u_dw_tables/u_ram0/u_macro/clk`` (func, all corners)
 
 The removal check shows no paths in every mode and corner, because sta.tsv, which runs to its end row, lists no slack row of that class.
 
 The minimum period check is not reported in shift SS, shift TT, shift FF, because min_period.rpt is empty there.
 
-The derivative's table comes from its sign-off in run 17. Release 1.4's
-clean build (run 19) rebuilt the same final DEF, and ``make slack-classes``
-on its sign-off reports gave the same rows for all five levels.
-
 .. csv-table:: Worst slack by check, pisolite_npu_wide (ps)
    :header: "Check", "func SS", "func TT", "func FF", "shift SS", "shift TT", "shift FF"
    :widths: 22 13 13 13 13 13 13
 
-   "setup", "+38.5", "+231.4", "+305.5", "+594.2", "+713.0", "+782.7"
-   "output setup", "+173.9", "+275.0", "+329.3", "+5559.2", "+5701.2", "+5778.5"
-   "hold", "+26.6", "+16.0", "+10.4", "+26.6", "+16.0", "+10.4"
-   "output hold", "+101.6", "+66.4", "+46.6", "+101.6", "+66.4", "+46.6"
-   "recovery", "+827.1", "+865.8", "+886.6", "+827.1", "+865.8", "+886.6"
+   "setup", "+44.6", "+226.2", "+299.4", "+685.4", "+768.9", "+816.9"
+   "output setup", "+155.7", "+282.4", "+339.2", "+5536.3", "+5680.1", "+5760.4"
+   "hold", "+25.0", "+17.1", "+11.2", "+25.0", "+17.1", "+11.2"
+   "output hold", "+106.8", "+72.2", "+50.8", "+106.8", "+72.2", "+50.8"
+   "recovery", "+841.2", "+870.1", "+888.0", "+841.2", "+870.1", "+888.0"
    "removal", "no paths", "no paths", "no paths", "no paths", "no paths", "no paths"
-   "clock gating setup", "+232.6", "+438.2", "+552.3", "+9289.6", "+9495.2", "+9609.3"
-   "clock gating hold", "+214.2", "+151.8", "+118.0", "+284.7", "+198.8", "+152.1"
-   "pulse width", "+403.1", "+423.6", "+430.3", "+4931.6", "+4952.1", "+4958.8"
+   "clock gating setup", "+262.4", "+473.6", "+578.5", "+9365.2", "+9542.9", "+9635.5"
+   "clock gating hold", "+245.3", "+170.0", "+129.6", "+281.7", "+195.1", "+148.0"
+   "pulse width", "+400.0", "+418.8", "+424.9", "+4928.5", "+4947.3", "+4953.4"
    "minimum period", "+786.0", "+786.0", "+786.0", "not reported", "not reported", "not reported"
 
 Endpoints of the worst paths, pisolite_npu_wide:
 
-* setup: ``u_expand/product[2][7][14]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT, func FF), ``u_ring/core_config[25]$_DFFE_PP_/D`` (shift, all corners)
-* output setup: ``scan_out[2]`` (func SS), ``m_axis_tvalid`` (func TT, func FF), ``scan_out[15]`` (shift, all corners)
-* hold: ``u_output/g_lane[4].u_requant/rounded_shift[2]$_DFF_P_/SI`` (every mode and corner)
-* output hold: ``cam_out_data[105]`` (every mode and corner)
-* recovery: ``u_ring_reset_in_core/release2$_DFF_PN0_/RESETN`` (every mode and corner)
-* clock gating setup: ``u_expand/u_clock_gate/u_icg/ENA`` (every mode and corner)
-* clock gating hold: ``u_psum/g_ram[1].u_ram/u_read_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift, all corners)
-* pulse width: ``u_output/g_lane[0].u_requant/rounded[15]$_DFF_P_/CLK`` (func SS, func FF, shift SS, shift FF), ``u_output/g_lane[0].u_requant/rounded[41]$_DFF_P_/CLK`` (func TT, shift TT)
+* setup: ``u_depthwise/g_lane[2].u_requant/rounded[41]$_DFF_P_/D`` (func SS), ``u_stream_out/out_data[34]$_DFFE_PP_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
+* output setup: ``scan_out[9]`` (func SS, func TT), ``m_axis_tvalid`` (func FF), ``scan_out[15]`` (shift, all corners)
+* hold: ``u_output/g_lane[7].u_requant/rounded_shift[2]$_DFF_P_/SI`` (func SS, func TT, shift SS, shift TT), ``u_project/weight[3][6][0]$_DFFE_PP_/SI`` (func FF, shift FF)
+* output hold: ``cam_out_data[9]`` (every mode and corner)
+* recovery: ``u_ring_reset_sync/release2$_DFF_PN0_/RESETN`` (every mode and corner)
+* clock gating setup: ``u_psum/g_ram[0].u_ram/u_write_gate/u_icg/ENA`` (func SS, func TT), ``u_expand/u_clock_gate/u_icg/ENA`` (func FF, shift TT, shift FF), ``u_output/u_clock_gate/u_icg/ENA`` (shift SS)
+* clock gating hold: ``u_proj_tables/u_ram0/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_project/u_clock_gate/u_icg/ENA`` (shift, all corners)
+* pulse width: ``u_output/sum_in[3][22]$_DFF_P_/CLK`` (func SS, shift SS), ``u_output/wr_data[27]$_DFF_P_/CLK`` (func TT, shift TT), ``u_output/g_lane[4].u_requant/offset_sum[12]$_DFF_P_/CLK`` (func FF, shift FF)
 * minimum period: ``u_dw_tables/u_ram0/u_macro/clk`` (func, all corners)
 
 The removal check shows no paths in every mode and corner, because sta.tsv, which runs to its end row, lists no slack row of that class.
@@ -646,6 +643,9 @@ redoes nothing. These targets build or check one part:
    * - ``make check-floorplan``, ``make check-floorplan-eco``
      - The floorplan and scan targets, and for the ECO the macros against
        the frozen DEF
+   * - ``make check-floorplan-final``, ``make check-slvt-fails``
+     - The same check on the final DEF, where the SLVT share is counted,
+       and that count failing on a copy with 26% SLVT
    * - ``make views``
      - The hand-off views of the three versions and the grade in
        ``build/views/``, with the abstracts and the mode models compared
