@@ -192,9 +192,13 @@ proc delay_choices {cells stages} {
 # are timed with the fastest cells, and the other cells are taken to be slower by what
 # they measured on the first macro. The best few choices by that are then timed. The
 # gate's threshold flavour sets how its delay scales from SS to FF, which moves the
-# lead at one corner against the other.
+# lead at one corner against the other. A hang without delay cells that the other gates
+# leave under its window, less the guard, is searched again with the strong gates,
+# which drive its wire to the driver faster. Their larger clock pins load the tap, and
+# so the register tree, which is why no other hang takes one.
 proc tune_macro {chain macro_pin candidates} {
-    global macro_clock_delay_cells macro_clock_gate_cells macro_clock_wire_price cell_delay scenes registers register_mean
+    global macro_clock_delay_cells macro_clock_gate_cells macro_clock_strong_gate_cells macro_clock_wire_price cell_delay
+    global scenes registers register_mean macro_clock_lead_guard
     foreach scene $scenes {
         set register_mean($scene) [mean [dict values [pin_arrivals $registers $scene]]]
     }
@@ -210,26 +214,37 @@ proc tune_macro {chain macro_pin candidates} {
         lappend tried [list $net $distance {*}[lrange [measure_lead $macro_pin] 1 end]]
     }
     set middle [lead_middle $macro_pin]
-    set predicted {}
-    foreach item $tried {
-        lassign $item net distance
-        foreach gate $macro_clock_gate_cells {
-            foreach delays [delay_choices $macro_clock_delay_cells $stages] {
-                set cells [list $gate {*}$delays]
-                set leads [lmap lead [lrange $item 2 end] scene $scenes {
-                    expr {$lead - [tcl::mathop::+ {*}[lmap cell $cells {dict get $cell_delay $cell $scene}]]}
-                }]
-                lappend predicted [list $net $cells [expr {[lead_cost $leads $middle] + $macro_clock_wire_price * $distance}]]
+    lassign [lead_window [get_full_name $macro_pin]] lead_low lead_high
+    set best $current
+    set gate_sets [list $macro_clock_gate_cells]
+    if {$stages == 0} {
+        lappend gate_sets $macro_clock_strong_gate_cells
+    }
+    foreach gates $gate_sets {
+        if {$gates eq $macro_clock_strong_gate_cells &&
+            min([lindex $best 3], [lindex $best 4]) >= $lead_low + $macro_clock_lead_guard} {
+            break
+        }
+        set predicted {}
+        foreach item $tried {
+            lassign $item net distance
+            foreach gate $gates {
+                foreach delays [delay_choices $macro_clock_delay_cells $stages] {
+                    set cells [list $gate {*}$delays]
+                    set leads [lmap lead [lrange $item 2 end] scene $scenes {
+                        expr {$lead - [tcl::mathop::+ {*}[lmap cell $cells {dict get $cell_delay $cell $scene}]]}
+                    }]
+                    lappend predicted [list $net $cells [expr {[lead_cost $leads $middle] + $macro_clock_wire_price * $distance}]]
+                }
             }
         }
-    }
-    set best $current
-    foreach item [lrange [lsort -real -index 2 $predicted] 0 11] {
-        lassign $item net cells
-        hang_macro $chain $net $cells
-        set result [list $net $cells {*}[measure_lead $macro_pin]]
-        if {[lindex $result 2] < [lindex $best 2]} {
-            set best $result
+        foreach item [lrange [lsort -real -index 2 $predicted] 0 11] {
+            lassign $item net cells
+            hang_macro $chain $net $cells
+            set result [list $net $cells {*}[measure_lead $macro_pin]]
+            if {[lindex $result 2] < [lindex $best 2]} {
+                set best $result
+            }
         }
     }
     hang_macro $chain {*}[lrange $best 0 1]
@@ -344,6 +359,25 @@ dict for {gate iterm} $macro_pins {
             puts [format "  %-22s %6.1f %6.1f" $cell {*}[dict values $delays]]
         }
     }
+
+    # Measure the strong gates once
+    # They drive the wire of a hang without delay cells, so each is timed in the first
+    # such hang against the fastest gate.
+    if {$stages == 0 && [info exists cell_delay] && ![dict exists $cell_delay [lindex $macro_clock_strong_gate_cells 0]]} {
+        set fastest_gate [lindex $macro_clock_gate_cells 0]
+        hang_macro $chain [lindex $nearest 0] [list $fastest_gate]
+        set fastest_leads [lrange [measure_lead $macro_pin] 1 end]
+        foreach cell $macro_clock_strong_gate_cells {
+            hang_macro $chain [lindex $nearest 0] [list $cell]
+            foreach scene $scenes lead [lrange [measure_lead $macro_pin] 1 end] fastest_lead $fastest_leads {
+                dict set cell_delay $cell $scene [expr {$fastest_lead - $lead}]
+            }
+        }
+        puts "strong gates, ps slower than $fastest_gate at SS and FF in a hang without delay cells:"
+        foreach cell $macro_clock_strong_gate_cells {
+            puts [format "  %-26s %6.1f %6.1f" $cell {*}[dict values [dict get $cell_delay $cell]]]
+        }
+    }
     tune_macro $chain $macro_pin $candidates
 }
 
@@ -352,36 +386,42 @@ dict for {gate iterm} $macro_pins {
 # left the window, less a guard for the repairs and routing to come, is searched again.
 # A search moves the leads of the macros on the same tap, so the rounds go on until
 # one leaves every macro where it was, five at most.
-for {set round 1} {$round <= 5} {incr round} {
-    foreach scene $scenes {
-        set register_mean($scene) [mean [dict values [pin_arrivals $registers $scene]]]
-    }
-    set retuned 0
-    dict for {inst search} $macro_search {
-        lassign $search chain macro_pin candidates
-        lassign [measure_lead $macro_pin] cost slow fast
-        lassign [lead_window [get_full_name $macro_pin]] lead_low lead_high
-        if {min($slow, $fast) < $lead_low + $macro_clock_lead_guard || max($slow, $fast) > $lead_high - $macro_clock_lead_guard} {
-            set before [lmap cell $chain {[$cell getMaster] getName}]
-            lappend before [[[lindex $chain 0] findITerm CLK] getNet]
-            tune_macro $chain $macro_pin $candidates
-            set after [lmap cell $chain {[$cell getMaster] getName}]
-            lappend after [[[lindex $chain 0] findITerm CLK] getNet]
-            if {$after ne $before} {
-                incr retuned
+proc tune_rounds {} {
+    global scenes registers register_mean macro_search macro_clock_lead_guard
+    for {set round 1} {$round <= 5} {incr round} {
+        foreach scene $scenes {
+            set register_mean($scene) [mean [dict values [pin_arrivals $registers $scene]]]
+        }
+        set retuned 0
+        dict for {inst search} $macro_search {
+            lassign $search chain macro_pin candidates
+            lassign [measure_lead $macro_pin] cost slow fast
+            lassign [lead_window [get_full_name $macro_pin]] lead_low lead_high
+            if {min($slow, $fast) < $lead_low + $macro_clock_lead_guard || max($slow, $fast) > $lead_high - $macro_clock_lead_guard} {
+                set before [lmap cell $chain {[$cell getMaster] getName}]
+                lappend before [[[lindex $chain 0] findITerm CLK] getNet]
+                tune_macro $chain $macro_pin $candidates
+                set after [lmap cell $chain {[$cell getMaster] getName}]
+                lappend after [[[lindex $chain 0] findITerm CLK] getNet]
+                if {$after ne $before} {
+                    incr retuned
+                }
             }
         }
-    }
-    puts "round $round: $retuned macros hung anew"
-    if {!$retuned} {
-        break
+        puts "round $round: $retuned macros hung anew"
+        if {!$retuned} {
+            break
+        }
     }
 }
+tune_rounds
 
 # Drop a delay stage where the window is out of reach
 # A hang that still leads by less than the window, less the guard, has not reached it
 # from the earliest tap with the fastest cells, so it gives up a delay cell and is
-# searched again. The guard is what the repairs and routing may still move a lead.
+# searched again, with the strong gates too once none is left. The guard is what the
+# repairs and routing may still move a lead. A dropped cell moves the load on the
+# hang's tap, so the rounds then run again.
 proc drop_delay_stage {chain} {
     global macro_cells
     set cell [lindex $chain end]
@@ -406,6 +446,7 @@ proc drop_delay_stage {chain} {
 foreach scene $scenes {
     set register_mean($scene) [mean [dict values [pin_arrivals $registers $scene]]]
 }
+set dropped 0
 dict for {inst search} $macro_search {
     lassign $search chain macro_pin candidates
     lassign [lead_window [get_full_name $macro_pin]] lead_low lead_high
@@ -416,7 +457,11 @@ dict for {inst search} $macro_search {
         dict set macro_search $inst [list $chain $macro_pin $candidates]
         tune_macro $chain $macro_pin $candidates
         lassign [measure_lead $macro_pin] cost slow fast
+        incr dropped
     }
+}
+if {$dropped} {
+    tune_rounds
 }
 
 # Report the leads

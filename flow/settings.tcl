@@ -148,9 +148,15 @@ set macro_clock_tap_reach 160
 # Price of the wire to a tap, in ps of lead error per um, so that near taps win a tie.
 set macro_clock_wire_price 0.05
 set macro_clock_delay_cells {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
-# Gates by drive and threshold flavour, the fastest first. The strong ones drive the
-# wire of a hang that has no delay cell.
+# Gates by drive and threshold flavour, the fastest first.
 set macro_clock_gate_cells {ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_R}
+# Strong gates, only for a hang without delay cells that the gates above leave under its
+# window, less the guard; such a gate drives the whole wire to its driver. On run 20's
+# frozen clock tree they brought u_ibuf/u_ram_a0's clock 5 to 8 ps sooner at SS and 2 to
+# 3 ps sooner at FF than ICGx3 did, where ICGx4 and ICGx5 brought it no sooner at FF.
+# Their clock pins take 5.9 fF against ICGx3's 2.2 fF, a load on the tap and so on the
+# register tree.
+set macro_clock_strong_gate_cells {ICGx4DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL}
 set macro_clock_lead {20 40}
 # Pins with a window of their own, as pattern and window pairs; the first match counts.
 set macro_clock_lead_by_pin {}
