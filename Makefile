@@ -105,7 +105,8 @@ $(STAMP_DIR)/7_clock_tree.sum: $(LAYOUT_DIR)/6_detail_place.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/6_detail_place.odb $(FUNC_SDC) $(LAYOUT_SETUP) $(LAYOUT_SHARED) flow/clock_tree.tcl flow/scan_restitch.tcl)
 
 $(STAMP_DIR)/8_global_route.sum: $(LAYOUT_DIR)/7_clock_tree.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/7_clock_tree.odb $(FUNC_SDC) $(LAYOUT_SETUP) $(LAYOUT_SHARED) flow/global_route.tcl)
+	$(call content_stamp,$(LAYOUT_DIR)/7_clock_tree.odb $(FUNC_SDC) $(LAYOUT_SETUP) $(LAYOUT_SHARED) flow/global_route.tcl \
+	    flow/global_reroute.tcl scripts/route_overflow.py)
 
 $(STAMP_DIR)/9_detail_route.sum: $(LAYOUT_DIR)/8_global_route.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/8_global_route.odb $(FUNC_SDC) $(LAYOUT_SETUP) $(LAYOUT_SHARED) flow/macro_pins.tcl flow/detail_route.tcl)
@@ -115,6 +116,15 @@ $(STAMP_DIR)/10_finish.sum: $(LAYOUT_DIR)/9_detail_route.odb FORCE
 
 $(LAYOUT_DIR)/%.odb: $(STAMP_DIR)/%.sum
 	$(call run_layout,$(subst $(firstword $(subst _, ,$*))_,,$*))
+
+# The global route stage, and every net routed again where its update overflows
+# The update reroutes only the nets that the repairs touched. Where its congestion table
+# still shows overflow, flow/global_reroute.tcl routes every net once more and writes the
+# stage's database again; the overflow check then judges that route's table.
+$(LAYOUT_DIR)/8_global_route.odb: $(STAMP_DIR)/8_global_route.sum
+	rm -f $(LAYOUT_DIR)/global_reroute.log
+	$(call run_layout,global_route)
+	python3 scripts/route_overflow.py --log $(LAYOUT_DIR)/global_route.log || $(call run_script,flow/global_reroute.tcl,global_reroute)
 
 # The finish stage writes the final database, DEF and SPEF beside its own.
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/10_finish.odb
@@ -492,19 +502,22 @@ own-checks: $(LAYOUT_DIR)/final.v equivalence-routed route-overflow
 	$(MAKE) --no-print-directory reset-x NETLIST=$(LAYOUT_DIR)/final.v
 
 # Global route overflow
-# Detailed routing starts from the routes of the global route stage's last update, so
-# that update's congestion table must show no overflow on any layer. The planted logs
-# show the check failing on an update that overflows, on a log with the first route's
-# table alone, and on a table without its Total row.
+# Detailed routing starts from the global route stage's last route: its update, or the
+# second route of every net where the update overflowed. That route's congestion table
+# must show no overflow on any layer. The planted logs show the check failing on an
+# update that overflows, on a log with the first route's table alone, on a table without
+# its Total row, and on a second route that overflows.
 route-overflow: $(LAYOUT_DIR)/8_global_route.odb
-	python3 scripts/route_overflow.py --log $(LAYOUT_DIR)/global_route.log
+	python3 scripts/route_overflow.py --log $(LAYOUT_DIR)/global_route.log \
+	    $$(test -f $(LAYOUT_DIR)/global_reroute.log && echo --reroute-log $(LAYOUT_DIR)/global_reroute.log)
 
 ROUTE_OVERFLOW_CASES := update_overflow:'FAIL  route overflow: the update.s routes overflow on M6' \
-    first_route_only:'FAIL  route overflow: 1 congestion tables' no_total:'FAIL  route overflow: line [0-9]+: a congestion table without its Total row'
+    first_route_only:'FAIL  route overflow: 1 congestion tables' no_total:'FAIL  route overflow: line [0-9]+: a congestion table without its Total row' \
+    second_route_overflow:'FAIL  route overflow: the second route.s routes overflow on M4'
 route-overflow-fails:
 	@for item in $(ROUTE_OVERFLOW_CASES); do \
-	    name=$${item%%:*}; expected=$${item#*:}; \
-	    output=$$(python3 scripts/route_overflow.py --log tests/cases/route_overflow/$$name.log); status=$$?; \
+	    name=$${item%%:*}; expected=$${item#*:}; case=tests/cases/route_overflow/$$name; \
+	    output=$$(python3 scripts/route_overflow.py --log $$case.log $$(test -f $$case.reroute.log && echo --reroute-log $$case.reroute.log)); status=$$?; \
 	    echo "$$output"; \
 	    test $$status -eq 1 || { echo "route-overflow-fails: $$name exited with $$status, not 1"; exit 1; }; \
 	    echo "$$output" | grep -Eq "$$expected" || { echo "route-overflow-fails: $$name gave no '$$expected'"; exit 1; }; \
