@@ -318,11 +318,13 @@ changes through the design before the runs showed five faults.
        slew near 200 ps and about 75 ps of delay spread between SS and FF,
        against a lead window of 20 ps
      - serious
-     - Each gate stands at the head of its macro's hang and drives a delay
-       cell, and a driver beside the pin drives the pin. The clock tree
-       script lifts and hangs the gates' clock pins
+     - Each gate stands at the head of its macro's hang and drives its
+       delay cells, if any, and a driver beside the pin drives the pin. A
+       hang without delay cells that would lead by too little takes a
+       strong gate. The clock tree script lifts and hangs the gates' clock
+       pins
      - ``make clock-report`` at SS and FF and sign-off's clock slew check
-       (run 10)
+       (runs 10 and 21)
    * - G3
      - A restitch that orders flops only by clock arrival bounds nothing, and
        one that runs after the hold repair leaves buffers on the old hops

@@ -679,8 +679,10 @@ redoes nothing. These targets build or check one part:
        from the sign-off reports in ``build/signoff`` (section "Slack by
        check"), and two planted reports failing
    * - ``make route-overflow``, ``make route-overflow-fails``
-     - No overflow in the global route update that detailed routing starts
-       from (part of ``make own-checks``), and three planted logs failing
+     - No overflow in the global route that detailed routing starts from:
+       the update after the repairs, or the second route of every net where
+       the update overflowed (part of ``make own-checks``), and four planted
+       logs failing
    * - ``make ci-function``, ``make ci-copies``, ``make ci-flow-group``,
        ``make ci-fast``
      - The four groups of ``make ci``, each on its own

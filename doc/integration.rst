@@ -225,15 +225,15 @@ top. Three things change there:
   by up to 311 ps from release 1.2.1's (``doc/handoff.rst``), so run the
   chip top's setup and hold again with them.
 * Power and supply current: on the sustained workload at TT the grade draws
-  105.4 mW, against 100.9 mW for the metal-only change, so about 151 mA
+  105.4 mW, against 101.0 mW for the metal-only change, so about 151 mA
   enter the supply pins at 0.7 V, against 144 mA. The grade's ceiling is
   115 mW (164 mA). Static IR drop inside the block is 1.54%. Run the chip
   top's grid IR and power checks again with these figures, since the IR
   limit is shared between the levels.
 
-The power and IR figures of the grade come from run 20, its layout from
-main's RTL with the ring's reset wait mended. Release 1.4's grade (run 14's
-layout) drew 106.2 mW with 1.55% IR drop. The arc moves come from release
+The power and IR figures of the grade come from run 21, its layout from
+main's RTL and clock tree step. Release 1.4's grade (run 14's layout) drew
+106.2 mW with 1.55% IR drop. The arc moves come from release
 1.2.1's comparison, as stated.
 
 The derivative at slice width 4
@@ -258,13 +258,13 @@ as a block of its own:
   ``s_axis_tdata`` setup 114.5 ps), so time the chip top with them
   (``make model-moves``, run 17).
 * Power and supply current: on the sustained workload at TT it draws
-  108.5 mW, so about 155 mA enter the supply pins at 0.7 V, against 144 mA
+  108.8 mW, so about 155 mA enter the supply pins at 0.7 V, against 144 mA
   for the metal-only change. Its ceiling is 130 mW (186 mA). The static IR
   drop inside the block is 1.28%. The energy of a tile falls from about
-  1,044 nJ to 573 nJ. Run the chip top's grid IR and power checks with these
+  1,044 nJ to 574 nJ. Run the chip top's grid IR and power checks with these
   figures.
 
-The power, IR and energy figures come from run 20, the derivative laid out
-from main's RTL with the ring's reset wait mended; release 1.4's derivative
+The power, IR and energy figures come from run 21, the derivative laid out
+from main's RTL and clock tree step; release 1.4's derivative
 (run 17's layout) drew 109.7 mW with the same IR drop. The outline, pins and
 arc moves are those of run 17.

@@ -302,10 +302,13 @@ projection arrays and the output stage each have a clock gate
 ``scan_en``). Each gate's enable is ORed with the core reset, because the
 gated flip-flops take the reset synchronously and need clock edges to do so.
 The SRAM clock gates hang on the register tree, not on a separate macro
-tree. Each gate drives its pin through a delay cell and a driver, because
-a gate that drives a 25 fF SRAM pin itself gives a clock slew near 200 ps
-and about 75 ps of delay spread between SS and FF. The SRAM clock pins
-arrive 20 to 40 ps ahead of the mean register arrival at SS and FF. That
+tree. Each gate drives its pin through up to three delay cells and a driver
+beside the pin, because a gate that drives a 25 fF SRAM pin itself gives a
+clock slew near 200 ps and about 75 ps of delay spread between SS and FF. A
+hang without delay cells whose lead the usual gates leave under the window
+takes a strong gate (``ICGx4DC`` to ``ICGx6p67DC``), which drives the
+hang's wire to its driver faster. The SRAM clock pins arrive 20 to 40 ps
+ahead of the mean register arrival at SS and FF. That
 gives hold margin at the SRAM inputs and costs setup time only on write and
 address paths. The enables reach the gates about one hang earlier than
 they reached the macros, and they close in the cycle without an exception.
