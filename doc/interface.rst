@@ -613,7 +613,9 @@ Where requests meet
        ``h`` uses bank ``h`` and waits while the expansion reads that bank
        (:doc:`specification`, Output stage)
    * - Output tile and both output buffers full
-     - The output stage waits until the stream output has sent a tile
+     - The output stage waits until the stream output has taken the last
+       word of a tile out of its buffer. Up to 6 beats of that tile can then
+       still be waiting to leave on ``m_axis``
    * - Status snapshot and ring read
      - A read returns the last complete snapshot
 
