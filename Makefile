@@ -404,7 +404,7 @@ eco-function: eco-unit-test eco-tests-fail-frozen
 # (the ECO's and the metal-only change's benches), the block's flow group (synthesis and
 # placement with their checks, the equivalence proof and the early sign-off), the
 # grade's group and the derivative's group.
-CI_FUNCTION := model-test unit-test unit-gate-fails route-overflow-fails signoff-function
+CI_FUNCTION := model-test unit-test unit-gate-fails route-overflow-fails compare-models-cases signoff-function
 CI_COPIES := eco-function metal-function
 CI_FLOW := ci-flow check-floorplan-fails check-utilization-fails signoff-early
 CI_BLOCK := $(CI_FUNCTION) $(CI_COPIES) $(CI_FLOW)

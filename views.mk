@@ -18,7 +18,8 @@ KLAYOUT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
 
 include tools/views.mk
 
-.PHONY: views level-views wide-views compare-abstracts compare-abstracts-fails views-inside-fails compare-models compare-models-fails model-moves model-moves-fails
+.PHONY: views level-views wide-views compare-abstracts compare-abstracts-fails views-inside-fails compare-models compare-models-fails
+.PHONY: compare-models-cases model-moves model-moves-fails
 
 # Fail on a missing view
 define need_view
@@ -40,6 +41,27 @@ define view_model
 	VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(3)" VIEW_ABSTRACT=$(4) \
 	$(call run_views,model_$(1)_$(2))
 	$(call need_view,$(VIEWS_DIR)/$(DESIGN_TOP)_$(1)_$(2).lib,$(VIEWS_DIR)/model_$(1)_$(2).log)
+endef
+
+# Write the functional model at one corner with every clock gate's SE pin held at 1, into
+# the check folder: compare-models reads it, and it is not a view
+define gated_model
+	@echo "views: functional timing model at $(1) with the clock gates' SE pins at 1, for compare-models"
+	@VIEWS_DIR=$(VIEW_CHECK_DIR) VIEW_STAGE=$(VIEW_STAGE) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEWS_DIR)/model_func.sdc \
+	VIEW_STEP=model VIEW_MODE=gated VIEW_GATE_SE_HIGH=1 VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_ABSTRACT= \
+	$(call run_views,model_gated_$(1))
+	$(call need_view,$(VIEW_CHECK_DIR)/$(DESIGN_TOP)_gated_$(1).lib,$(VIEWS_DIR)/model_gated_$(1).log)
+endef
+
+# Report the outputs whose nets feed logic inside the block, and how their load slows it
+define port_load
+	@echo "views: outputs whose nets feed logic inside the block, at SS"
+	@VIEWS_DIR=$(VIEWS_DIR) VIEW_STAGE=$(VIEW_STAGE) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEWS_DIR)/model_func.sdc \
+	VIEW_STEP=port_load VIEW_MODEL=$(VIEWS_DIR)/$(DESIGN_TOP)_func_SS.lib VIEW_REPORT=$(VIEW_CHECK_DIR)/port_load.rpt \
+	$(call run_views,port_load)
+	@tail -n 1 $(VIEW_CHECK_DIR)/port_load.rpt | grep -qx done \
+	    || { echo "FAIL  views: the output load report is not complete"; tail -n 20 $(VIEWS_DIR)/port_load.log; exit 1; }
+	@grep -v '^done$$' $(VIEW_CHECK_DIR)/port_load.rpt
 endef
 
 # Write one mode's constraints
@@ -97,6 +119,10 @@ level-views:
 	$(call view_model,shift,SS,$(SLOW_LIBS),)
 	$(call view_model,shift,TT,$(TYPICAL_LIBS),)
 	$(call view_model,shift,FF,$(FAST_LIBS),)
+	$(call gated_model,SS,$(SLOW_LIBS))
+	$(call gated_model,TT,$(TYPICAL_LIBS))
+	$(call gated_model,FF,$(FAST_LIBS))
+	$(call port_load)
 
 	$(call view_constraints,$(FUNC_SDC))
 	$(call view_constraints,$(SHIFT_SDC))
@@ -190,12 +216,17 @@ views-inside-fails:
 	@echo "the die check rejects a layout and an abstract with one shape moved out"
 
 # Compare the functional and shift models of every version and corner
-# Both sets must hold the same tables to within 1 ps. The model writer caps a clock's
-# minimum_period at the mode's own period where a path through an output port's net
-# needs more at the port's max_capacitance, so a capped value only has to be reached by
-# the other mode's, within the same 1 ps. Each mode's period is read from its written
-# constraints. The insertion delay that ideal clocks would take back out of the arcs is
-# printed beside them.
+# Both sets must hold the same tables to within 1 ps, with two exceptions.
+# - The model writer caps a clock's minimum_period at the mode's own period where a path
+#   through an output port's net needs more at the port's max_capacitance, so a capped
+#   value only has to be reached by the other mode's, within the same 1 ps. Each mode's
+#   period is read from its written constraints.
+# - The kit's clock gates have a second CLK to GCLK fall arc, under !ENA & !SE, that only
+#   the functional mode keeps. A clock tree fall table may differ in the direction that
+#   arc moves it, where the functional model written with every clock gate's SE pin at 1
+#   (the check folder's gated model) agrees with the shift model to within 1 ps.
+# The insertion delay that ideal clocks would take back out of the arcs is printed beside
+# them.
 MODEL_VERSIONS := frozen eco metal fast wide
 
 compare-models:
@@ -204,13 +235,14 @@ compare-models:
 	    echo "compare-models: $$version $$corner"; \
 	    python3 scripts/compare_models.py --func $(VIEWS_ROOT)/$$version/$(DESIGN_TOP)_func_$$corner.lib \
 	        --shift $(VIEWS_ROOT)/$$version/$(DESIGN_TOP)_shift_$$corner.lib \
+	        --gated $(VIEWS_ROOT)/$$version/check/$(DESIGN_TOP)_gated_$$corner.lib \
 	        --func-sdc $(VIEWS_ROOT)/$$version/func.sdc --shift-sdc $(VIEWS_ROOT)/$$version/shift.sdc \
 	        || failed=$$((failed + 1)); \
 	done; done; \
 	echo "compare-models: $$failed comparisons failed"; test $$failed -eq 0
 
 # Show the comparison failing on a shift model with one table value 5 ps off, and on the
-# planted minimum_period caps in tests/cases/compare_models
+# planted cases of compare-models-cases
 MODEL_CASES := tests/cases/compare_models
 MODEL_CASE_DIR := $(VIEWS_ROOT)/model_cases
 
@@ -222,23 +254,50 @@ compare-models-fails:
 	    $(VIEWS_ROOT)/frozen/$(DESIGN_TOP)_shift_SS.lib $(MODEL_CASE_DIR)/shifted_model.lib
 	python3 scripts/compare_models.py --func $(VIEWS_ROOT)/frozen/$(DESIGN_TOP)_func_SS.lib \
 	    --shift $(MODEL_CASE_DIR)/shifted_model.lib \
+	    --gated $(VIEWS_ROOT)/frozen/check/$(DESIGN_TOP)_gated_SS.lib \
 	    --func-sdc $(VIEWS_ROOT)/frozen/func.sdc --shift-sdc $(VIEWS_ROOT)/frozen/shift.sdc \
 	    > $(MODEL_CASE_DIR)/shifted_model.rpt; \
 	status=$$?; grep -v '^note' $(MODEL_CASE_DIR)/shifted_model.rpt; test $$status -eq 1
 	grep -Eq '^FAIL  functional and shift models agree to 5\.00 ps' $(MODEL_CASE_DIR)/shifted_model.rpt
 	@echo "the model comparison rejects a shift model with one value 5 ps off"
+	$(MAKE) --no-print-directory compare-models-cases
+
+# Run the comparison on the planted models of tests/cases/compare_models, which need no
+# build: the minimum_period caps, and the clock tree cases that clock_tree/cases.py
+# writes, of which gate_arc alone must pass
+compare-models-cases:
+	@mkdir -p $(MODEL_CASE_DIR)
 	@for case in undercut both_capped; do \
 	    python3 scripts/compare_models.py --func $(MODEL_CASES)/$$case/func.lib --shift $(MODEL_CASES)/$$case/shift.lib \
 	        --func-sdc $(MODEL_CASES)/$$case/func.sdc --shift-sdc $(MODEL_CASES)/$$case/shift.sdc \
 	        > $(MODEL_CASE_DIR)/$$case.rpt; \
-	    status=$$?; echo "compare-models-fails: $$case"; grep -v '^note' $(MODEL_CASE_DIR)/$$case.rpt; \
-	    test $$status -eq 1 || { echo "FAIL  compare-models-fails: $$case was not rejected"; exit 1; }; \
+	    status=$$?; echo "compare-models-cases: $$case"; grep -v '^note' $(MODEL_CASE_DIR)/$$case.rpt; \
+	    test $$status -eq 1 || { echo "FAIL  compare-models-cases: $$case was not rejected"; exit 1; }; \
 	done
 	grep -Eq '^FAIL  clk minimum_period rise_constraint: the functional model is capped at its 833 ps period .*2\.50 ps below it' \
 	    $(MODEL_CASE_DIR)/undercut.rpt
 	grep -Eq '^FAIL  clk minimum_period rise_constraint: both models are capped at their own periods' \
 	    $(MODEL_CASE_DIR)/both_capped.rpt
 	@echo "the model comparison rejects a capped minimum_period that the other model undercuts, and two caps"
+	python3 $(MODEL_CASES)/clock_tree/cases.py $(MODEL_CASE_DIR)/clock_tree > $(MODEL_CASE_DIR)/clock_tree.list
+	@for entry in $$(cat $(MODEL_CASE_DIR)/clock_tree.list); do \
+	    case=$${entry%:*}; expected=$${entry#*:}; folder=$(MODEL_CASE_DIR)/clock_tree/$$case; \
+	    python3 scripts/compare_models.py --func $$folder/func.lib --shift $$folder/shift.lib --gated $$folder/gated.lib \
+	        --func-sdc $$folder/func.sdc --shift-sdc $$folder/shift.sdc > $$folder.rpt; \
+	    status=$$?; echo "compare-models-cases: clock_tree/$$case, expected to $$expected"; grep -v '^note' $$folder.rpt; \
+	    if [ $$expected = pass ]; then want=0; else want=1; fi; \
+	    test $$status -eq $$want || { echo "FAIL  compare-models-cases: clock_tree/$$case exited $$status"; exit 1; }; \
+	done
+	test "$$(cat $(MODEL_CASE_DIR)/clock_tree.list)" = "gate_arc:pass rise_table:fail not_gates:fail later:fail other_table:fail"
+	grep -Eq '^PASS  clk min_clock_tree_path cell_fall differs by up to 1\.28 ps' $(MODEL_CASE_DIR)/clock_tree/gate_arc.rpt
+	grep -Eq '^FAIL  functional and shift models agree to 1\.28 ps .*min_clock_tree_path/positive_unate/cell_rise$$' \
+	    $(MODEL_CASE_DIR)/clock_tree/rise_table.rpt
+	grep -Eq '^FAIL  clk min_clock_tree_path cell_fall: with the clock gates. SE pins at 1 the functional model still differs' \
+	    $(MODEL_CASE_DIR)/clock_tree/not_gates.rpt
+	grep -Eq '^FAIL  clk min_clock_tree_path cell_fall: the functional model is later' $(MODEL_CASE_DIR)/clock_tree/later.rpt
+	grep -Eq '^FAIL  functional and shift models agree to 1\.50 ps .*in every other table, at m_axis_tlast/clk/rising_edge//cell_rise$$' \
+	    $(MODEL_CASE_DIR)/clock_tree/other_table.rpt
+	@echo "the model comparison sets apart a clock tree fall table only where the clock gates' SE pins at 1 remove the difference, and rejects a difference of more than 1 ps in any other table"
 
 # Report how far each port's arcs moved from one version to the next
 # Frozen block to late change, late change to metal-only change, and metal-only change

@@ -85,24 +85,65 @@ def main():
     parser.add_argument("--shift", required=True)
     parser.add_argument("--func-sdc", required=True, help="the functional mode's written constraints")
     parser.add_argument("--shift-sdc", required=True, help="the scan shift mode's written constraints")
+    parser.add_argument("--gated", help="the functional model written with every clock gate's SE pin held at 1")
     parser.add_argument("--limit-ps", type=float, default=1.0)
     options = parser.parse_args()
 
     try:
         func, func_tree = read_model(options.func)
         shift, shift_tree = read_model(options.shift)
+        gated = read_model(options.gated)[0] if options.gated else None
         func_periods = read_periods(options.func_sdc)
         shift_periods = read_periods(options.shift_sdc)
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL  models: {error}")
         return 1
 
+    # A clock tree fall table set apart for the clock gates' functional-only fall arc
+    # The kit's clock gates have a second CLK to GCLK fall arc, under !ENA & !SE. The
+    # functional mode, with scan_en at 0, keeps it and the shift mode does not, so the
+    # functional model's earliest fall can come sooner and its latest later. Such a
+    # difference is allowed only in the direction the arc can move it, and only where the
+    # functional model written with every clock gate's SE pin at 1 agrees with the shift
+    # model to within the limit.
+    apart = []
+    failed_apart = []
+    for key in sorted(func.keys() & shift.keys()):
+        if key[2] not in ("min_clock_tree_path", "max_clock_tree_path") or key[4] != "cell_fall":
+            continue
+        if len(func[key]) != len(shift[key]) or not func[key]:
+            continue
+        differences = [first - second for first, second in zip(func[key], shift[key])]
+        if max(abs(item) for item in differences) <= options.limit_ps:
+            continue
+        name = f"{key[0]} {key[2]} {key[4]}"
+        earliest = key[2] == "min_clock_tree_path"
+        toward = all(item <= options.limit_ps for item in differences) if earliest \
+            else all(item >= -options.limit_ps for item in differences)
+        if gated is None:
+            failed_apart.append(f"{name}: no model with the clock gates' SE pins at 1 to compare")
+        elif key not in gated or len(gated[key]) != len(shift[key]):
+            failed_apart.append(f"{name}: not in the model with the clock gates' SE pins at 1")
+        elif not toward:
+            failed_apart.append(f"{name}: the functional model is {'later' if earliest else 'sooner'} than "
+                                f"the shift model, which the clock gates' extra fall arc cannot make")
+        else:
+            residue = max(abs(first - second) for first, second in zip(gated[key], shift[key]))
+            if residue > options.limit_ps:
+                failed_apart.append(f"{name}: with the clock gates' SE pins at 1 the functional model still "
+                                    f"differs from the shift model by {residue:.2f} ps")
+            else:
+                apart.append((key, max(abs(item) for item in differences), residue))
+
     # Arcs in both models, and the largest difference between them
     common = sorted(func.keys() & shift.keys())
     only = sorted(func.keys() ^ shift.keys())
     worst, worst_key = 0.0, None
     capped = []
+    apart_keys = {item[0] for item in apart}
     for key in common:
+        if key in apart_keys:
+            continue
         if len(func[key]) != len(shift[key]):
             only.append(key)
             continue
@@ -120,11 +161,18 @@ def main():
             if abs(first - second) > worst:
                 worst, worst_key = abs(first - second), key
     print(f"models: {len(common)} tables in both, {len(only)} in one only, "
-          f"{len(capped)} minimum_period tables capped at a period")
+          f"{len(capped)} minimum_period tables capped at a period, "
+          f"{len(apart)} clock tree fall tables set apart for the clock gates' fall arc")
     where = f", at {'/'.join(worst_key)}" if worst_key else ""
     passed = bool(common) and not only and worst <= options.limit_ps
     print(f"{'PASS' if passed else 'FAIL'}  functional and shift models agree to {worst:.2f} ps "
-          f"(limit {options.limit_ps} ps){where}")
+          f"(limit {options.limit_ps} ps){' in every other table' if apart else ''}{where}")
+    for key, difference, residue in apart:
+        print(f"PASS  {key[0]} {key[2]} {key[4]} differs by up to {difference:.2f} ps, and with the "
+              f"clock gates' SE pins at 1 the functional model agrees with the shift model to {residue:.2f} ps")
+    for line in failed_apart:
+        passed = False
+        print(f"FAIL  {line}")
 
     # A capped value must not stand above the other model's figure by more than the limit
     for key, func_capped, shift_capped in capped:

@@ -1,0 +1,3 @@
+# Pisolite-NPU planted scan shift constraints
+create_clock -name clk -period 10000.0000 [get_ports {clk}]
+create_clock -name ring_clk -period 10000.0000 [get_ports {ring_clk}]
