@@ -123,27 +123,23 @@ arcs moved by more than 1 ps. The largest moves at SS are output transitions
 clock-to-output of ``ring_out_valid`` from ``ring_clk`` (119.6 ps). Time the
 chip top again with the grade's own models, never with the 943 ps block's.
 
-The grade's two SS models differ in one attribute, the ``minimum_period`` of
-``clk``: 833.00 ps in the functional model and 837.39 ps in the shift model.
-Every other table of the two agrees to within 0.32 ps. The 837.39 ps comes
-from one internal path, from the core reset synchronizer
-(``u_core_reset_sync/u_sync/stage2``) through the net of the output
-``s_axis_tready``, which also feeds logic inside the block, to
-``u_stream_in/next_index[6]``. The model writer times that net as if the
-port carried its driver's whole ``max_capacitance`` (92.16 fF), whatever
-load the constraints give. It caps the figure at the mode's own period less
-0.003 ps, so the functional model reads 833.00 ps while the shift model,
-whose ``clk`` runs at 10 ns, keeps 837.39 ps (run 18). ``make
-compare-models`` therefore treats a ``minimum_period`` within 0.01 ps under
-its own mode's period as capped, and requires the other mode's figure to
-reach it to within 1 ps.
+The grade's two SS models give the same ``minimum_period`` of ``clk``,
+804.95 ps: the 833 ps period less the 28.05 ps that its worst register path,
+into ``u_output/g_lane[1].u_requant/product_high[22]``, keeps in a timing
+session at SS with the model constraints (run 22). They differ in one table,
+the fall of ``clk``'s ``min_clock_tree_path``: 163.33 ps in the functional
+model and 164.60 ps in the shift model at the first input slew, and the
+functional model is 1.27 to 1.28 ps sooner at every slew. Every other table
+of the two agrees to within 0.01 ps. Section "Timing models" gives the
+reason. Sign-off times the grade at 833 ps with +33.4 ps of setup at SS
+(run 21).
 
-At the constraints' 4 fF on ``s_axis_tready`` the path needs 532.7 ps, and
-it keeps 183 ps of slack at 833 ps up to the load at which the port reaches
-its model's ``max_transition`` of 320 ps (about 35 fF). Keep the load on
-``s_axis_tready`` within that transition limit, which the chip top's timing
-checks. Sign-off times the grade at 833 ps with +38.9 ps of setup at SS, and
-that, not the model's ``minimum_period``, is the grade's period.
+In the grade the output ``s_axis_tready`` has a driver of its own, so the
+chip top's load on it slows no path inside the block. The one output whose
+net also feeds the grade's own logic is ``m_axis_tlast``, back into its own
+output register (``u_stream_out/out_last``); at the load where the port reaches its model's
+``max_transition`` of 320 ps (15.74 fF) that path keeps +432.68 ps at SS
+(``check/port_load.rpt``, run 22).
 
 The derivative at slice width 4
 -------------------------------
@@ -156,10 +152,55 @@ those with release 1.0 and reports the places). ``make views`` writes its
 views to ``build/views/wide`` from ``build/wide/layout`` and checks the
 abstract against the outline in ``flow/wide.tcl``, so ``make wide-gds`` and
 its routed netlist (``make wide-do WIDE_TARGETS=routed-netlist``) must have
-run first. Its functional and shift models agree to within 0.33 ps, and
-its ``minimum_period`` of ``clk`` is 910.1 ps at SS in both. Every arc
-differs from the 943 ps block's by more than 1 ps (up to 397.7 ps at SS), so
-time the chip top with the derivative's own models.
+run first. Every arc differs from the 943 ps block's by more than 1 ps (up
+to 397.7 ps at SS), so time the chip top with the derivative's own models.
+
+Its functional and shift models agree to within 0.20 ps in every table but
+one, the ``minimum_period`` of ``clk`` at SS: the functional model caps it at
+its 943 ps period (942.996 ps), and the shift model, whose ``clk`` runs at
+10 ns, gives 1001.25 ps (run 22). That figure comes from one path, from the
+core reset synchronizer (``u_core_reset_sync/u_sync/stage2``) through the net
+of the output ``s_axis_tready``, which in the derivative also feeds logic
+inside the block (``_097606_``), to ``u_stream_in/next_index[2]``. The model
+writer times that net as if it carried its driver's whole
+``max_capacitance``, 92.16 fF: in a timing session at SS with the model
+constraints, 87.13 fF on the port beside the net's own 5.03 fF leaves the
+path at -58.25 ps at 943 ps, which is 1001.25 ps. It caps the figure at the
+mode's own period less 0.004 ps, so ``make compare-models`` takes the
+functional figure as a bound that the shift model's must reach, which it
+does.
+
+``check/port_load.rpt`` in ``build/views/wide`` gives what the path asks of
+the chip top, at SS with the model constraints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load on ``s_axis_tready``
+     - fF
+     - Port slew, ps
+     - Slack at 943 ps, ps
+   * - The constraints' load
+     - 4.00
+     - 75.97
+     - +277.11
+   * - The port at its model's ``max_transition``
+     - 33.84
+     - 320.05
+     - +152.93
+   * - The load at which the slack reaches 0
+     - 72.43
+     - 636.75
+     - 0
+
+Keep the load on ``s_axis_tready`` within the port's ``max_transition`` of
+320 ps, which the chip top's timing checks, and the path keeps at least
++152.9 ps. The derivative's period is then sign-off's 943 ps, at which it
+keeps +45.8 ps of setup at SS (run 21), and not the shift model's
+``minimum_period``. With the constraints' loads the derivative's
+worst register path keeps +40.80 ps at SS in the same session, into
+``u_project/product[7][3][14]``.
 
 Views
 -----
@@ -235,36 +276,58 @@ hold failures at the chip top. The models are written without driving cells
 because a driver on ``clk`` adds its own delay to every arc. The chip top brings
 its own drivers.
 
-In release 1.0 the two sets agreed to within 1 ps (run 09); that comparison
-was not made again for 1.1. The scan flops of the cell library check setup
-and hold on their data and scan inputs whatever the scan enable is, so the
-case analysis on ``scan_en`` removes no arc in either mode. Both sets
-therefore hold arcs for every data port, and ``shift.sdc`` budgets every such
-port too. In the 943 ps versions the ``minimum_period`` on ``clk`` is the
-same in both sets, and far below the 10 ns shift period; the grade's two
-sets differ there (section "The 1.2 GHz grade").
+The scan flops of the cell library check setup and hold on their data and
+scan inputs whatever the scan enable is, so the case analysis on ``scan_en``
+removes no arc of a data port in either mode. Both sets therefore hold arcs
+for every data port, and ``shift.sdc`` budgets every such port too. ``make
+compare-models`` holds the two sets of every version and corner to within
+1 ps, table by table, and allows two differences, each for its reason
+alone:
+
+* A ``minimum_period`` that the model writer caps at its mode's own period
+  is a bound, which the other mode's figure must reach. Of the delivered
+  views only the derivative's SS models have one (section "The derivative
+  at slice width 4"). In the frozen block, the ECO and the metal-only change
+  the ``minimum_period`` on ``clk`` is the same in both sets, and far below
+  the 10 ns shift period.
+* Each clock gate of the kit has a second ``CLK`` to ``GCLK`` fall arc,
+  under ``!ENA & !SE``. With ``scan_en`` at 0 the functional mode keeps it,
+  and the shift mode does not. At some slews and loads it is the faster of
+  the two fall arcs (by up to 12.33 ps in ``ICGx3_ASAP7_75t_SL``'s SS table),
+  so a functional model's earliest clock fall can come sooner than the
+  shift model's, or its latest later. ``make views`` writes the functional
+  model once more with every clock gate's ``SE`` pin held at 1
+  (``check/pisolite_npu_gated_<corner>.lib``, not a view), and a clock tree
+  fall table may differ, in that direction alone, only where that model
+  agrees with the shift model to within 1 ps. In run 22's views this is so
+  for the grade at SS alone (section "The 1.2 GHz grade"): with the ``SE``
+  pins at 1 its functional model agrees with the shift model to 0.01 ps in
+  every table. For example, the clock of ``u_obuf/u_ram0/u_macro``, behind an
+  ``ICGx3_ASAP7_75t_SL``, falls 1.20 ps sooner in a functional timing
+  session at SS than in a shift one, of which 0.88 ps in the gate.
+
+Apart from those, the two sets of every version and corner agree to within
+0.22 ps (run 22). Load the set of the mode that you time.
 
 The models contain the block's clock insertion delay (``min_clock_tree_path``
 and ``max_clock_tree_path``). Time the top with propagated clocks. With
 ideal clocks the timer takes the insertion delay back out of each arc, and
-the clock-to-output times then come out short by the insertion delay (174
-to 225 ps at SS in release 1.0, run 09).
+the clock-to-output times then come out short by the insertion delay (at
+SS in the frozen block's functional model, 157.4 to 188.7 ps early and
+220.6 to 251.9 ps late on the rise of ``clk``, over the model's input
+slews; run 22).
 
-The following figures are taken from the frozen block's models of release
-1.2 (run 11, ``make views`` on the release build), as the view check reports
-them in ``check/model_*.log``: zero input slew, a 4 fF load on the outputs
-and propagated clocks. The scan rows come from the shift models of the same
+The following figures are taken from the frozen block's models of run 22
+(``make views`` on run 21's layouts), as the view check reports them in
+``check/model_*.log``: zero input slew, a 4 fF load on the outputs and
+propagated clocks. The scan rows come from the shift models of the same
 layout. Setup and hold are given at the block's clock pin; a negative setup
 means that the insertion delay is longer than the input path. On these rows
-the ECO's models give the same figures to within 0.9 ps. The metal-only
-change's give the same to within 0.3 ps, except ``ring_out_valid``: 638.4,
-442.3 and 335.6 ps late (see above). Against release 1.1's models (run 10)
-these rows moved by up to 64.6 ps: at SS the setup of ``scan_in[0]`` rose
-from -2.8 to 61.8 ps and its hold fell from 90.1 to 38.6 ps, and the hold of
-``s_axis_tdata[0]`` rose from 78.5 to 115.9 ps. The frozen block was placed,
-clocked and routed again around the spare groups, so its clock tree and hold
-buffers are new; the pins and budgets did not move. Time the top's setup and hold again with the
-1.2 models.
+the ECO's models give the same figures to within 0.5 ps. The metal-only
+change's give the same to within 0.5 ps, except ``ring_out_valid``: 591.4,
+410.5 and 309.1 ps late (see above). The layouts of runs 20 and 21 are new,
+so these figures differ from those of release 1.4's views; time the top's
+setup and hold with the views that go onto the chip.
 
 .. list-table::
    :header-rows: 1
@@ -275,49 +338,49 @@ buffers are new; the pins and budgets did not move. Time the top's setup and hol
      - TT
      - FF
    * - ``s_axis_tdata[0]`` setup to ``clk``
-     - -15.5
-     - -39.7
-     - -52.3
+     - 65.6
+     - 10.1
+     - -19.0
    * - ``s_axis_tdata[0]`` hold to ``clk``
-     - 115.9
-     - 104.6
-     - 103.1
+     - 42.3
+     - 60.7
+     - 77.6
    * - ``m_axis_tvalid`` from ``clk``, late
-     - 598.0
-     - 441.1
-     - 354.0
+     - 520.6
+     - 387.4
+     - 314.5
    * - ``m_axis_tvalid`` from ``clk``, early
-     - 357.9
-     - 264.8
-     - 212.2
+     - 350.3
+     - 262.0
+     - 214.0
    * - ``ring_out_valid`` from ``ring_clk``, late
-     - 596.8
-     - 415.4
-     - 316.5
+     - 510.8
+     - 357.8
+     - 275.2
    * - ``scan_in[0]`` setup to ``clk``
-     - 61.8
-     - 16.2
-     - -11.7
+     - 86.8
+     - 26.1
+     - -9.8
    * - ``scan_in[0]`` hold to ``clk``
-     - 38.6
-     - 53.5
-     - 66.0
+     - 38.3
+     - 54.8
+     - 70.9
    * - ``scan_in[15]`` setup to ``ring_clk``
-     - -15.7
-     - -17.9
-     - -22.8
+     - -6.3
+     - -10.5
+     - -14.0
    * - ``scan_in[15]`` hold to ``ring_clk``
-     - 73.8
-     - 61.7
-     - 57.3
+     - 70.0
+     - 57.0
+     - 51.9
    * - ``scan_out[0]`` from ``clk``, late
-     - 419.0
-     - 303.6
-     - 241.9
+     - 425.5
+     - 309.7
+     - 247.9
    * - ``scan_out[15]`` from ``ring_clk``, late
-     - 514.5
-     - 357.0
-     - 270.2
+     - 538.9
+     - 374.3
+     - 284.4
 
 Note that the models carry the derates of the constraints. In both modes these
 are 5% on every cell, and 10% on the SRAM arcs and checks. If your top applies
@@ -330,9 +393,9 @@ Sign-off times setup, hold, recovery, removal, clock gating and pulse width
 in ``func`` and ``shift`` at SS, TT and FF. The tables below give the worst
 slack of each check for every level, with the endpoint of each worst path.
 They were written by ``make slack-classes`` (``scripts/slack_classes.py``)
-from the sign-off reports of run 20, in which every level was laid out anew
-after the ring's reset wait was mended, the ``timing/<mode>/<corner>``
-folders of each level. Setup and hold on output
+from the sign-off reports of run 21 (a clean build of ``815e87c``, whose
+layouts are the delivered ones), the ``timing/<mode>/<corner>`` folders of
+each level. Setup and hold on output
 ports stand in rows of their own. A setup or hold check on the enable of a
 clock gate counts as clock gating; the timer infers no other gating check.
 Pulse width is sign-off's own figure for every clock pin, and the minimum
@@ -348,27 +411,27 @@ false.
    :header: "Check", "func SS", "func TT", "func FF", "shift SS", "shift TT", "shift FF"
    :widths: 22 13 13 13 13 13 13
 
-   "setup", "+40.0", "+238.5", "+309.6", "+664.5", "+758.5", "+809.9"
-   "output setup", "+196.6", "+288.5", "+342.5", "+5526.2", "+5676.7", "+5762.1"
-   "hold", "+24.3", "+15.9", "+8.2", "+24.3", "+15.9", "+8.2"
-   "output hold", "+102.6", "+67.1", "+46.2", "+102.6", "+67.1", "+46.2"
-   "recovery", "+862.8", "+887.8", "+901.0", "+862.8", "+887.8", "+901.0"
+   "setup", "+45.4", "+234.8", "+306.5", "+664.1", "+758.5", "+810.0"
+   "output setup", "+196.9", "+290.7", "+345.8", "+5554.5", "+5696.5", "+5775.7"
+   "hold", "+28.6", "+19.3", "+10.4", "+28.6", "+19.3", "+10.4"
+   "output hold", "+106.1", "+69.8", "+48.0", "+106.1", "+69.8", "+48.0"
+   "recovery", "+860.5", "+887.0", "+900.7", "+860.5", "+887.0", "+900.7"
    "removal", "no paths", "no paths", "no paths", "no paths", "no paths", "no paths"
-   "clock gating setup", "+236.8", "+411.3", "+509.4", "+9293.8", "+9468.3", "+9566.4"
-   "clock gating hold", "+237.0", "+167.8", "+126.2", "+286.7", "+195.3", "+143.7"
-   "pulse width", "+403.1", "+421.1", "+428.3", "+4931.6", "+4949.9", "+4957.0"
+   "clock gating setup", "+195.3", "+391.8", "+499.4", "+9252.3", "+9448.8", "+9556.4"
+   "clock gating hold", "+240.2", "+169.9", "+131.3", "+304.0", "+207.4", "+152.5"
+   "pulse width", "+402.9", "+420.9", "+428.1", "+4931.4", "+4949.6", "+4956.8"
    "minimum period", "+786.0", "+786.0", "+786.0", "not reported", "not reported", "not reported"
 
 Endpoints of the worst paths, pisolite_npu:
 
-* setup: ``u_output/g_lane[5].u_requant/product_high[26]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
+* setup: ``u_expand/group_sum[1][11]$_DFF_P_/D`` (func SS), ``u_stream_out/out_last$_DFFE_PP_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
 * output setup: ``s_axis_tready`` (func, all corners), ``scan_out[15]`` (shift, all corners)
-* hold: ``u_output/g_lane[6].u_requant/rounded[11]$_DFF_P_/SI`` (func SS, func TT, shift SS, shift TT), ``u_ring/in_data[1]$_DFF_P_/D`` (func FF, shift FF)
-* output hold: ``cam_out_addr[13]`` (every mode and corner)
+* hold: ``u_output/g_lane[3].u_requant/rounded[12]$_DFF_P_/SI`` (func SS, shift SS), ``u_expand/product[1][4][13]$_DFF_P_/SI`` (func TT, func FF, shift TT, shift FF)
+* output hold: ``cam_out_addr[9]`` (func SS, shift SS), ``cam_out_data[25]`` (func TT, func FF, shift TT, shift FF)
 * recovery: ``u_ring_reset_sync/release2$_DFF_PN0_/RESETN`` (every mode and corner)
 * clock gating setup: ``u_expand/u_clock_gate/u_icg/ENA`` (every mode and corner)
-* clock gating hold: ``u_proj_tables/u_ram0/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift, all corners)
-* pulse width: ``u_output/out_shift[0][1]$_DFFE_PP_/CLK`` (every mode and corner)
+* clock gating hold: ``u_proj_tables/u_ram1/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift, all corners)
+* pulse width: ``u_output/g_lane[0].u_requant/product_low[24]$_DFF_P_/CLK`` (every mode and corner)
 * minimum period: ``u_dw_tables/u_ram0/u_macro/clk`` (func, all corners)
 
 The removal check shows no paths in every mode and corner, because sta.tsv, which runs to its end row, lists no slack row of that class.
@@ -379,27 +442,27 @@ The minimum period check is not reported in shift SS, shift TT, shift FF, becaus
    :header: "Check", "func SS", "func TT", "func FF", "shift SS", "shift TT", "shift FF"
    :widths: 22 13 13 13 13 13 13
 
-   "setup", "+40.0", "+239.6", "+309.8", "+664.5", "+758.5", "+809.9"
-   "output setup", "+197.1", "+287.8", "+342.6", "+5526.2", "+5676.7", "+5762.1"
-   "hold", "+24.3", "+15.9", "+8.2", "+24.3", "+15.9", "+8.2"
-   "output hold", "+103.4", "+66.5", "+46.5", "+103.4", "+66.5", "+46.5"
-   "recovery", "+862.8", "+887.8", "+901.0", "+862.8", "+887.8", "+901.0"
+   "setup", "+38.5", "+235.3", "+306.6", "+664.1", "+758.5", "+810.0"
+   "output setup", "+195.4", "+290.3", "+345.8", "+5554.6", "+5696.6", "+5775.7"
+   "hold", "+28.6", "+19.3", "+10.4", "+28.6", "+19.3", "+10.4"
+   "output hold", "+104.9", "+69.6", "+48.2", "+104.9", "+69.6", "+48.2"
+   "recovery", "+840.0", "+871.7", "+888.8", "+840.0", "+871.7", "+888.8"
    "removal", "no paths", "no paths", "no paths", "no paths", "no paths", "no paths"
-   "clock gating setup", "+236.7", "+411.3", "+509.4", "+9293.7", "+9468.3", "+9566.4"
-   "clock gating hold", "+237.1", "+167.9", "+126.3", "+286.7", "+195.3", "+143.7"
-   "pulse width", "+403.0", "+421.0", "+428.2", "+4931.5", "+4949.7", "+4956.9"
+   "clock gating setup", "+195.2", "+391.7", "+499.3", "+9252.2", "+9448.7", "+9556.3"
+   "clock gating hold", "+240.1", "+169.4", "+131.2", "+304.0", "+207.4", "+152.5"
+   "pulse width", "+402.8", "+420.8", "+428.0", "+4931.3", "+4949.5", "+4956.7"
    "minimum period", "+786.0", "+786.0", "+786.0", "not reported", "not reported", "not reported"
 
 Endpoints of the worst paths, pisolite_npu_eco:
 
-* setup: ``u_output/g_lane[5].u_requant/product_high[26]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
+* setup: ``u_psum/g_ram[1].u_ram/u_macro/wdata_in[51]`` (func SS), ``u_stream_out/out_last$_DFFE_PP_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
 * output setup: ``s_axis_tready`` (func, all corners), ``scan_out[15]`` (shift, all corners)
-* hold: ``u_output/g_lane[6].u_requant/rounded[11]$_DFF_P_/SI`` (func SS, func TT, shift SS, shift TT), ``u_ring/in_data[1]$_DFF_P_/D`` (func FF, shift FF)
-* output hold: ``cam_out_addr[13]`` (every mode and corner)
+* hold: ``u_output/g_lane[3].u_requant/rounded[12]$_DFF_P_/SI`` (func SS, shift SS), ``u_expand/product[1][4][13]$_DFF_P_/SI`` (func TT, func FF, shift TT, shift FF)
+* output hold: ``cam_out_addr[9]`` (func SS, shift SS), ``cam_out_data[25]`` (func TT, func FF, shift TT, shift FF)
 * recovery: ``u_ring_reset_sync/release2$_DFF_PN0_/RESETN`` (every mode and corner)
 * clock gating setup: ``u_expand/u_clock_gate/u_icg/ENA`` (every mode and corner)
 * clock gating hold: ``u_proj_tables/u_ram0/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift, all corners)
-* pulse width: ``u_output/out_shift[0][1]$_DFFE_PP_/CLK`` (every mode and corner)
+* pulse width: ``u_output/g_lane[0].u_requant/product_low[24]$_DFF_P_/CLK`` (every mode and corner)
 * minimum period: ``u_dw_tables/u_ram0/u_macro/clk`` (func, all corners)
 
 The removal check shows no paths in every mode and corner, because sta.tsv, which runs to its end row, lists no slack row of that class.
@@ -410,27 +473,27 @@ The minimum period check is not reported in shift SS, shift TT, shift FF, becaus
    :header: "Check", "func SS", "func TT", "func FF", "shift SS", "shift TT", "shift FF"
    :widths: 22 13 13 13 13 13 13
 
-   "setup", "+40.0", "+238.9", "+309.8", "+575.1", "+704.0", "+776.1"
-   "output setup", "+195.8", "+287.9", "+342.1", "+5480.7", "+5648.7", "+5743.7"
-   "hold", "+24.3", "+15.9", "+8.2", "+24.3", "+15.9", "+8.2"
-   "output hold", "+103.0", "+67.2", "+46.4", "+103.0", "+67.2", "+46.4"
-   "recovery", "+862.8", "+887.8", "+901.0", "+862.8", "+887.8", "+901.0"
+   "setup", "+38.5", "+235.3", "+306.6", "+577.3", "+705.4", "+777.0"
+   "output setup", "+195.8", "+289.5", "+345.2", "+5491.5", "+5653.7", "+5746.4"
+   "hold", "+28.6", "+19.3", "+10.4", "+28.6", "+19.3", "+10.4"
+   "output hold", "+106.3", "+69.6", "+48.2", "+106.3", "+69.6", "+48.2"
+   "recovery", "+840.0", "+871.7", "+888.8", "+840.0", "+871.7", "+888.8"
    "removal", "no paths", "no paths", "no paths", "no paths", "no paths", "no paths"
-   "clock gating setup", "+236.7", "+411.2", "+509.4", "+9293.7", "+9468.2", "+9566.4"
-   "clock gating hold", "+237.1", "+167.9", "+126.3", "+286.9", "+195.4", "+143.8"
-   "pulse width", "+403.0", "+421.0", "+428.2", "+4931.5", "+4949.7", "+4956.9"
+   "clock gating setup", "+195.1", "+391.6", "+499.3", "+9252.1", "+9448.6", "+9556.3"
+   "clock gating hold", "+240.1", "+169.4", "+131.2", "+304.2", "+207.6", "+152.6"
+   "pulse width", "+402.8", "+420.8", "+428.0", "+4931.3", "+4949.5", "+4956.7"
    "minimum period", "+786.0", "+786.0", "+786.0", "not reported", "not reported", "not reported"
 
 Endpoints of the worst paths, pisolite_npu_metal:
 
-* setup: ``u_output/g_lane[5].u_requant/product_high[26]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
+* setup: ``u_psum/g_ram[1].u_ram/u_macro/wdata_in[51]`` (func SS), ``u_stream_out/out_last$_DFFE_PP_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
 * output setup: ``s_axis_tready`` (func, all corners), ``ring_out_valid`` (shift, all corners)
-* hold: ``u_output/g_lane[6].u_requant/rounded[11]$_DFF_P_/SI`` (func SS, func TT, shift SS, shift TT), ``u_ring/in_data[1]$_DFF_P_/D`` (func FF, shift FF)
-* output hold: ``cam_out_addr[13]`` (every mode and corner)
+* hold: ``u_output/g_lane[3].u_requant/rounded[12]$_DFF_P_/SI`` (func SS, shift SS), ``u_expand/product[1][4][13]$_DFF_P_/SI`` (func TT, func FF, shift TT, shift FF)
+* output hold: ``cam_out_addr[9]`` (func SS, shift SS), ``cam_out_data[25]`` (func TT, func FF, shift TT, shift FF)
 * recovery: ``u_ring_reset_sync/release2$_DFF_PN0_/RESETN`` (every mode and corner)
 * clock gating setup: ``u_expand/u_clock_gate/u_icg/ENA`` (every mode and corner)
 * clock gating hold: ``u_proj_tables/u_ram0/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_depthwise/u_clock_gate/u_icg/ENA`` (shift, all corners)
-* pulse width: ``u_output/out_shift[0][1]$_DFFE_PP_/CLK`` (every mode and corner)
+* pulse width: ``u_output/g_lane[0].u_requant/product_low[24]$_DFF_P_/CLK`` (every mode and corner)
 * minimum period: ``u_dw_tables/u_ram0/u_macro/clk`` (func, all corners)
 
 The removal check shows no paths in every mode and corner, because sta.tsv, which runs to its end row, lists no slack row of that class.
@@ -441,27 +504,27 @@ The minimum period check is not reported in shift SS, shift TT, shift FF, becaus
    :header: "Check", "func SS", "func TT", "func FF", "shift SS", "shift TT", "shift FF"
    :widths: 22 13 13 13 13 13 13
 
-   "setup", "+39.1", "+186.6", "+233.4", "+504.7", "+611.5", "+671.4"
-   "output setup", "+89.8", "+192.2", "+251.0", "+5552.4", "+5692.1", "+5769.7"
-   "hold", "+23.3", "+12.4", "+1.1", "+23.3", "+12.4", "+1.1"
-   "output hold", "+92.4", "+66.1", "+50.8", "+92.4", "+66.1", "+50.8"
-   "recovery", "+820.8", "+822.9", "+825.8", "+820.8", "+822.9", "+825.8"
+   "setup", "+33.4", "+160.2", "+224.2", "+509.9", "+614.9", "+673.9"
+   "output setup", "+107.4", "+207.4", "+264.3", "+5549.4", "+5689.4", "+5766.6"
+   "hold", "+26.9", "+17.6", "+8.3", "+26.9", "+17.6", "+8.3"
+   "output hold", "+96.2", "+68.7", "+52.7", "+96.2", "+68.7", "+52.7"
+   "recovery", "+821.7", "+823.4", "+826.4", "+821.7", "+823.4", "+826.4"
    "removal", "no paths", "no paths", "no paths", "no paths", "no paths", "no paths"
-   "clock gating setup", "+218.6", "+386.0", "+479.0", "+9385.6", "+9553.0", "+9646.0"
-   "clock gating hold", "+252.4", "+176.3", "+133.2", "+266.6", "+186.4", "+142.2"
-   "pulse width", "+349.8", "+366.7", "+373.0", "+4933.3", "+4950.2", "+4956.5"
+   "clock gating setup", "+184.9", "+371.7", "+475.7", "+9351.9", "+9538.7", "+9642.7"
+   "clock gating hold", "+244.1", "+170.1", "+130.3", "+286.2", "+200.6", "+152.6"
+   "pulse width", "+350.5", "+366.8", "+373.6", "+4934.0", "+4950.3", "+4957.1"
    "minimum period", "+676.0", "+676.0", "+676.0", "not reported", "not reported", "not reported"
 
 Endpoints of the worst paths, pisolite_npu_fast:
 
-* setup: ``u_output/g_lane[7].u_requant/product_high[17]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT), ``u_cam_pipe/stage1_data[100]$_DFF_P_/D`` (func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
-* output setup: ``s_axis_tready`` (func, all corners), ``ring_out_valid`` (shift, all corners)
-* hold: ``u_stream_in/beat_data[4]$_DFF_P_/D`` (func SS, func TT, shift SS, shift TT), ``u_psum/operand[2][5]$_DFFE_PP_/SI`` (func FF, shift FF)
-* output hold: ``cam_out_data[20]`` (every mode and corner)
-* recovery: ``u_ring_reset_in_core/release1$_DFF_PN0_/RESETN`` (func SS, shift SS), ``u_core_reset_in_ring/release2$_DFF_PN0_/RESETN`` (func TT, func FF, shift TT, shift FF)
+* setup: ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func SS), ``u_stream_out/queue_head[1]$_DFFE_PP_/D`` (func TT), ``u_cam_pipe/stage1_data[100]$_DFF_P_/D`` (func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
+* output setup: ``m_axis_tdata[7]`` (func SS, func TT), ``s_axis_tready`` (func FF), ``ring_out_valid`` (shift, all corners)
+* hold: ``u_output/g_lane[1].u_requant/rounded[21]$_DFF_P_/SI`` (func SS, shift SS), ``u_cam_pipe/stage2_data[121]$_DFF_P_/SI`` (func TT, shift TT), ``u_ring/in_data[4]$_DFF_P_/D`` (func FF, shift FF)
+* output hold: ``cam_out_data[43]`` (func SS, shift SS), ``cam_out_data[20]`` (func TT, func FF, shift TT, shift FF)
+* recovery: ``u_core_reset_in_ring/release2$_DFF_PN0_/RESETN`` (every mode and corner)
 * clock gating setup: ``u_output/u_clock_gate/u_icg/ENA`` (every mode and corner)
-* clock gating hold: ``u_exp_tables/u_ram1/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_project/u_clock_gate/u_icg/ENA`` (shift, all corners)
-* pulse width: ``u_project/weight[0][6][3]$_DFFE_PP_/CLK`` (func SS, shift SS), ``u_psum/stored[7][19]$_DFFE_PP_/CLK`` (func TT, shift TT), ``u_obuf/ram_wdata[37]$_DFF_P_/CLK`` (func FF, shift FF)
+* clock gating hold: ``u_proj_tables/u_ram0/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_project/u_clock_gate/u_icg/ENA`` (shift, all corners)
+* pulse width: ``u_project/weight[0][6][1]$_DFFE_PP_/CLK`` (func SS), ``u_psum/stored[7][19]$_DFFE_PP_/CLK`` (func TT, func FF, shift TT, shift FF), ``u_project/weight[0][6][3]$_DFFE_PP_/CLK`` (shift SS)
 * minimum period: ``u_dw_tables/u_ram0/u_macro/clk`` (func, all corners)
 
 The removal check shows no paths in every mode and corner, because sta.tsv, which runs to its end row, lists no slack row of that class.
@@ -472,27 +535,27 @@ The minimum period check is not reported in shift SS, shift TT, shift FF, becaus
    :header: "Check", "func SS", "func TT", "func FF", "shift SS", "shift TT", "shift FF"
    :widths: 22 13 13 13 13 13 13
 
-   "setup", "+44.6", "+226.2", "+299.4", "+685.4", "+768.9", "+816.9"
-   "output setup", "+155.7", "+282.4", "+339.2", "+5536.3", "+5680.1", "+5760.4"
-   "hold", "+25.0", "+17.1", "+11.2", "+25.0", "+17.1", "+11.2"
-   "output hold", "+106.8", "+72.2", "+50.8", "+106.8", "+72.2", "+50.8"
-   "recovery", "+841.2", "+870.1", "+888.0", "+841.2", "+870.1", "+888.0"
+   "setup", "+45.8", "+235.2", "+299.4", "+684.9", "+768.2", "+816.3"
+   "output setup", "+166.6", "+264.5", "+320.5", "+5515.2", "+5668.2", "+5753.7"
+   "hold", "+27.7", "+18.7", "+10.8", "+27.7", "+18.7", "+10.8"
+   "output hold", "+108.7", "+74.2", "+53.4", "+108.7", "+74.2", "+53.4"
+   "recovery", "+844.3", "+872.2", "+889.5", "+844.3", "+872.2", "+889.5"
    "removal", "no paths", "no paths", "no paths", "no paths", "no paths", "no paths"
-   "clock gating setup", "+262.4", "+473.6", "+578.5", "+9365.2", "+9542.9", "+9635.5"
-   "clock gating hold", "+245.3", "+170.0", "+129.6", "+281.7", "+195.1", "+148.0"
-   "pulse width", "+400.0", "+418.8", "+424.9", "+4928.5", "+4947.3", "+4953.4"
+   "clock gating setup", "+321.8", "+492.2", "+585.3", "+9378.8", "+9549.2", "+9642.3"
+   "clock gating hold", "+216.0", "+154.6", "+121.4", "+269.0", "+188.4", "+143.2"
+   "pulse width", "+401.5", "+420.3", "+425.7", "+4930.0", "+4948.8", "+4954.2"
    "minimum period", "+786.0", "+786.0", "+786.0", "not reported", "not reported", "not reported"
 
 Endpoints of the worst paths, pisolite_npu_wide:
 
-* setup: ``u_depthwise/g_lane[2].u_requant/rounded[41]$_DFF_P_/D`` (func SS), ``u_stream_out/out_data[34]$_DFFE_PP_/D`` (func TT, func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
-* output setup: ``scan_out[9]`` (func SS, func TT), ``m_axis_tvalid`` (func FF), ``scan_out[15]`` (shift, all corners)
-* hold: ``u_output/g_lane[7].u_requant/rounded_shift[2]$_DFF_P_/SI`` (func SS, func TT, shift SS, shift TT), ``u_project/weight[3][6][0]$_DFFE_PP_/SI`` (func FF, shift FF)
-* output hold: ``cam_out_data[9]`` (every mode and corner)
+* setup: ``u_depthwise/total[1][15]$_DFFE_PP_/D`` (func SS), ``u_stream_out/queue_count[2]$_DFF_P_/D`` (func TT), ``u_stream_out/out_data[11]$_DFFE_PP_/D`` (func FF), ``u_ring/u_ring_reset_sync/stage1$_DFF_P_/D`` (shift, all corners)
+* output setup: ``m_axis_tvalid`` (func, all corners), ``scan_out[15]`` (shift, all corners)
+* hold: ``u_depthwise/tap[2][6][1]$_DFFE_PP_/SI`` (func SS, func TT, shift SS, shift TT), ``u_project/weight[3][6][0]$_DFFE_PP_/SI`` (func FF, shift FF)
+* output hold: ``cam_out_data[9]`` (func SS, func TT, shift SS, shift TT), ``scan_out[3]`` (func FF, shift FF)
 * recovery: ``u_ring_reset_sync/release2$_DFF_PN0_/RESETN`` (every mode and corner)
-* clock gating setup: ``u_psum/g_ram[0].u_ram/u_write_gate/u_icg/ENA`` (func SS, func TT), ``u_expand/u_clock_gate/u_icg/ENA`` (func FF, shift TT, shift FF), ``u_output/u_clock_gate/u_icg/ENA`` (shift SS)
-* clock gating hold: ``u_proj_tables/u_ram0/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_project/u_clock_gate/u_icg/ENA`` (shift, all corners)
-* pulse width: ``u_output/sum_in[3][22]$_DFF_P_/CLK`` (func SS, shift SS), ``u_output/wr_data[27]$_DFF_P_/CLK`` (func TT, shift TT), ``u_output/g_lane[4].u_requant/offset_sum[12]$_DFF_P_/CLK`` (func FF, shift FF)
+* clock gating setup: ``u_output/u_clock_gate/u_icg/ENA`` (every mode and corner)
+* clock gating hold: ``u_exp_tables/u_ram0/u_clock_gate/u_icg/ENA`` (func, all corners), ``u_project/u_clock_gate/u_icg/ENA`` (shift, all corners)
+* pulse width: ``u_output/wr_data[27]$_DFF_P_/CLK`` (func SS, func TT, shift SS, shift TT), ``u_output/wr_data[39]$_DFF_P_/CLK`` (func FF, shift FF)
 * minimum period: ``u_dw_tables/u_ram0/u_macro/clk`` (func, all corners)
 
 The removal check shows no paths in every mode and corner, because sta.tsv, which runs to its end row, lists no slack row of that class.
@@ -549,9 +612,27 @@ Checks
 
 After the checks, ``make views`` compares the abstracts of the ECO and the
 metal-only change with the frozen block's, the functional and shift models of
-each version (``make compare-models``, within 1 ps), and reports how far each
-port's arcs moved from one version to the next (``make model-moves``, written
-to ``build/views/model_moves``). The moves are reported, not judged; an
+each version (``make compare-models``, within 1 ps, with the two differences
+of section "Timing models"), and reports how far each port's arcs moved from
+one version to the next (``make model-moves``, written to
+``build/views/model_moves``). ``make compare-models-fails`` shows the
+comparison failing on a shift model with one value 5 ps off, and ``make
+compare-models-cases`` on the planted models of
+``tests/cases/compare_models``: a capped ``minimum_period`` that the other
+model undercuts, two caps, and four clock tree cases (a rise table apart, a
+fall difference that the ``SE`` pins at 1 leave in place, a fall in the wrong
+direction, and a second table 1.5 ps apart), beside a fifth that the
+comparison must pass.
+
+Each version's ``check/port_load.rpt`` lists the outputs whose nets also
+feed the block's own logic, so that the chip top's load on them slows a path
+inside the block. For each it gives the slack of the worst register path
+through the net at SS with the model constraints: at the constraints' load,
+where the port reaches its model's ``max_transition``, and the load at which
+the slack reaches 0. In run 22 the least slack at a port's
+``max_transition`` was +480.32 ps in the frozen block, the ECO and the
+metal-only change (``m_axis_tlast``), +432.68 ps in the grade
+(``m_axis_tlast``) and +152.93 ps in the derivative (``s_axis_tready``). The moves are reported, not judged; an
 unreadable model or two models without a table in common fail the report,
 which ``make model-moves-fails`` shows on a model without tables.
 
@@ -626,6 +707,11 @@ redoes nothing. These targets build or check one part:
    * - ``make accumulate-slack``, ``make accumulate-slack-fails``
      - The late change's and the metal-only change's accumulate slack at SS
        on the parasitics of their sign-off runs (after ``make signoff``)
+   * - ``make compare-models``, ``make compare-models-fails``,
+       ``make compare-models-cases``
+     - The functional and shift models of every version and corner against
+       each other (part of ``make views``), and the comparison failing on a
+       model 5 ps off and on the planted models (the last in ``make ci``)
    * - ``make model-moves``, ``make model-moves-fails``
      - How far each port's arcs moved from version to version (part of
        ``make views``)
@@ -647,7 +733,8 @@ redoes nothing. These targets build or check one part:
      - The same check on the final DEF, where the SLVT share is counted,
        and that count failing on a copy with 26% SLVT
    * - ``make views``
-     - The hand-off views of the three versions and the grade in
+     - The hand-off views of the three versions, the grade and the
+       derivative in
        ``build/views/``, with the abstracts and the mode models compared
        (section "Checks")
    * - ``make picture``, ``make routed-picture``, ``make eco-picture``

@@ -20,3 +20,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 19,2026-12-23,9a2d8d8,release 1.4: clean build and release runs of five levels (slack worst over levels; area the derivative's),38.5,0,4.3,0,0,11140,19_release_1_4.rst
 20,2026-12-24,e844dd5,ring reset wait mended; five levels laid out anew and signed off one by one (slack worst over levels; area the derivative's),39.1,0,1.1,0,0,11000,20_ring_reset_wait_relayout.rst
 21,2026-12-24,815e87c,strong gates for SRAM clock hangs without delay cells and a second global route where the update overflows; clean build and make signoff of five levels (slack worst over levels; area the derivative's),33.4,0,8.3,0,0,11059,21_sram_clock_strong_gates.rst
+22,2026-12-24,85a7a25,hand-off views of run 21 written and checked again; the model comparison allows the clock gates' functional-only fall arc (no layout),,,,,,,22_views_gate_arc.rst
